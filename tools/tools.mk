@@ -1,0 +1,124 @@
+# Tool commands
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT ?= $(abspath $(TOOLS_DIR)/..)
+
+THREADS ?= 4
+REVISION ?= base
+BUILD ?= $(ROOT)/build
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR ?= $(PLATFORM_DIR)/lef
+
+# The first Vt named gives the flops, latches and clock gates.
+VT_LIST ?= LVT RVT SLVT
+VT_TAG_LVT = L
+VT_TAG_RVT = R
+VT_TAG_SLVT = SL
+OTHER_VT_TAGS = $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)),$(VT_TAG_$(vt)))
+
+# Slow-corner libraries of one Vt
+slow_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+
+MACROS ?= fakeregfile_128x64 fakeram_256x128 fakeram7_64x256
+CELL_LIBS ?= $(foreach vt,$(VT_LIST),$(call slow_libs,$(vt)))
+MACRO_LIBS ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF ?= $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS ?= $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Barred cells
+SEQUENTIAL_CELLS = DFF* DHL* DLL* ICG*
+DONT_USE ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
+            $(foreach tag,$(OTHER_VT_TAGS),$(addsuffix _ASAP7_75t_$(tag),$(SEQUENTIAL_CELLS)))
+
+# RTL by level
+# Named files come first, and every other module is found in RTL_SEARCH by its file name.
+RTL_DIR ?= $(ROOT)/rtl
+RTL_SEARCH ?= $(RTL_DIR)
+SLICE_SOURCES ?= $(RTL_DIR)/cse_slice.sv $(RTL_DIR)/cse_packer_$(REVISION).sv
+TOP_SOURCES ?= $(RTL_DIR)/cse_top.sv
+RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_SEARCH)))
+CONSTRAINTS_DIR ?= $(ROOT)/constraints
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+SLICE_DIR = $(BUILD)/cse_slice-$(REVISION)
+TOP_DIR = $(BUILD)/cse_top-$(REVISION)
+
+# Liberty of the placed slice, once there is one
+SLICE_LIB ?=
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+
+# Arguments: top, output folder, sources, black boxes, constraints, macro libraries
+define synth_steps
+	@rm -rf $(2) && mkdir -p $(2)
+	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_SDC='$(5)' \
+	  SYNTH_MACRO_LIBS='$(6)' SYNTH_LIBS='$(CELL_LIBS)' SYNTH_SEARCH='$(RTL_SEARCH)' \
+	  SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(CELL_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	  SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_THREADS='$(THREADS)' \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -h "Warning\|FLOW-040\|PROOF-001\|^synth: " $(2)/synth.log
+endef
+
+.PHONY: synth-slice synth-top
+
+synth-slice: $(SLICE_DIR)/synth/synth.v
+synth-top: $(TOP_DIR)/synth/synth.v
+
+$(SLICE_DIR)/synth/synth.v: $(SLICE_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_slice.func.sdc $(SYNTH_SCRIPT)
+	$(call synth_steps,cse_slice,$(@D),$(SLICE_SOURCES),,$(CONSTRAINTS_DIR)/cse_slice.func.sdc,$(MACRO_LIBS))
+
+$(TOP_DIR)/synth/synth.v: $(TOP_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) $(SLICE_LIB)
+	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB))
+
+# Equivalence of a netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs
+# in in/. The scan outputs come off both sides, because the RTL ties them.
+EQUIV = eqcheck
+EQUIV_BUDGET ?= 3600
+SLICE_NETLIST ?= $(SLICE_DIR)/synth/synth.v
+TOP_NETLIST ?= $(TOP_DIR)/synth/synth.v
+
+# Arguments: top, netlist, folder, sources, black boxes, macro libraries, clocks, synthesis stages
+define equiv_steps
+	@echo "equiv: $(2) against the RTL of $(1)"
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(6)) $(addprefix -y ,$(RTL_SEARCH)) \
+	  $(addprefix --blackbox ,$(5)) --ignore-assertions --remove-port scan_out --threads $(THREADS) \
+	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	@tclsh $(TOOLS_DIR)/eqcheck/strip_outputs.tcl $(1) $(2) $(3)/in/net.v scan_out
+	@cp -r $(8) $(3)/in/stages
+	@tclsh $(TOOLS_DIR)/eqcheck/write_job.tcl -top $(1) -clocks "$(7)" -libs "$(CELL_LIBS) $(6)" \
+	  -findings $(3)/in/ref.findings -budget $(EQUIV_BUDGET) -threads $(THREADS) > $(3)/job.yaml
+	@cd $$(readlink -f $(3)) && start=$$(date +%s) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+	  grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	  echo "equiv: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+.PHONY: equiv-slice equiv-top
+
+equiv-slice: $(SLICE_NETLIST)
+	$(call equiv_steps,cse_slice,$(SLICE_NETLIST),$(SLICE_DIR)/equiv,$(SLICE_SOURCES),,$(MACRO_LIBS),clk,$(SLICE_DIR)/synth/stages)
+
+equiv-top: $(TOP_NETLIST)
+	$(call equiv_steps,cse_top,$(TOP_NETLIST),$(TOP_DIR)/equiv,$(TOP_SOURCES),cse_slice,$(SLICE_LIB),clk clk_export,$(TOP_DIR)/synth/stages)
+
+# Place and route
+# Usage: $(call pnr_run,SCRIPT,LOG)
+PNR = laypnr
+pnr_run = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Simulation
+# Usage: $(call sim_run,FILE_LIST,TOP,SEED)
+SIM = poppy
+sim_run = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
