@@ -1,0 +1,48 @@
+# Slice constraints, scan shift mode
+
+# Core clock at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Hold scan_en high so every clock gate is open and every chain shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# OCV derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Give the SRAM macros 10% because they have a typical view only.
+foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports keep their functional budgets, so their hold checks stay as in functional mode.
+set update_inputs [get_ports {upd_valid upd_index[*] upd_bytes[*] upd_packets[*]}]
+set_input_delay {*}$outside -max 470 $update_inputs
+set_input_delay {*}$outside -min 0 $update_inputs
+set_output_delay {*}$outside -max 420 [get_ports upd_ready]
+set_output_delay {*}$outside -min 0 [get_ports upd_ready]
+
+set spine_inputs [get_ports {rst_n snap_start cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] drain_ready}]
+set_input_delay {*}$outside -max 250 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set spine_outputs [get_ports {snap_done sweep_busy cfg_rvalid cfg_rdata[*] drain_valid drain_data[*] drain_last}]
+set_output_delay {*}$outside -max 250 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
