@@ -1,0 +1,184 @@
+# Common stage set-up
+
+set level $::env(LEVEL)
+set revision $::env(REVISION)
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/$level-$revision"}]
+file mkdir $run_dir/reports
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+source flow/$level.cfg.tcl
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Name the kit views
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set vt_flavors {L R SL}
+set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256}
+
+set corner_tags {slow SS fast FF typical TT}
+set corner_vt_names {L LVT R RVT SL SLVT}
+
+# Read the LEFs
+proc read_physical {} {
+  global lef_dir vt_flavors macro_masters level
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  if {$level eq "cse_top"} {
+    read_lef [slice_abstract_dir]/cse_slice.lef
+  }
+}
+
+# Read one corner's Liberty
+# The memories have a typical view only, which every corner takes.
+proc read_timing_views {corner} {
+  global lib_dir vt_flavors macro_masters corner_tags corner_vt_names level
+  set tag [dict get $corner_tags $corner]
+  foreach vt $vt_flavors {
+    set name [dict get $corner_vt_names $vt]
+    foreach group {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+  if {$level eq "cse_top"} {
+    read_liberty [slice_abstract_dir]/cse_slice.$corner.lib
+  }
+}
+
+proc slice_abstract_dir {} {
+  global revision
+  if {[info exists ::env(SLICE_ABSTRACT)]} {
+    return $::env(SLICE_ABSTRACT)
+  }
+  return build/cse_slice-$revision/abstract
+}
+
+proc sdc_file {} {
+  global level
+  if {[info exists ::env(SDC)]} {
+    return $::env(SDC)
+  }
+  return constraints/$level.func.sdc
+}
+
+proc set_wire_values {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# Stop on constraints matching nothing
+proc read_constraints {} {
+  with_output_to_variable messages {read_sdc [sdc_file]}
+  puts -nonewline $messages
+  foreach line [split $messages \n] {
+    if {[regexp {not found|does nothing} $line]} {
+      error "constraints: [sdc_file] names an object that is not in the design"
+    }
+  }
+}
+
+# Open an earlier stage
+proc open_stage {stage {corner slow} {timed 1}} {
+  global run_dir design_dont_use
+  read_timing_views $corner
+  read_db $run_dir/$stage.odb
+  if {$timed} {
+    read_constraints
+  }
+  set_wire_values
+  set_dont_use $design_dont_use
+  puts "stage input: $run_dir/$stage.odb"
+}
+
+# Stop on untimed endpoints
+proc check_timed_endpoints {} {
+  with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+  if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "unconstrained endpoints"
+  }
+  report_step "every endpoint constrained"
+}
+
+# Stop on illegal blocks
+proc check_blocks {} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [[block] getCoreArea]
+  set placed {}
+  foreach inst [find_blocks *] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      error "block $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "block $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "block $name is off the manufacturing grid"
+    }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "block $name overlaps [$other getName]"
+      }
+    }
+    lappend placed $inst
+  }
+  report_step "[llength $placed] blocks legal"
+}
+
+proc save_stage {stage} {
+  global run_dir
+  write_db $run_dir/$stage.odb
+  write_def $run_dir/$stage.def
+  puts "stage output: $run_dir/$stage.odb"
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Round down to a grid
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Find blocks by master and name
+proc find_blocks {master_pattern {name_pattern *}} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} continue
+    if {![string match $master_pattern [$master getName]]} continue
+    if {![string match $name_pattern [$inst getName]]} continue
+    lappend found [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc report_step {text} {
+  puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
+}

@@ -1,0 +1,68 @@
+# Slice settings by stage
+
+# Design
+set design_netlist_name synth/synth.v
+set design_signal_layers {M2 M6}
+set design_clock_layers {M4 M6}
+set design_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set floorplan_die {0 0 142 88}
+# The y margin leaves 313 rows (84.51 um), room for the 84.0 um banks on the 48 nm pin grid
+set floorplan_core_margin {1.08 1.62}
+# Make channels between macros 26 sites wide, which leaves tapped rows for the 5 um keep-out
+set floorplan_macro_channel 14.04
+set floorplan_keepout 5.0
+set floorplan_keepout_density 50
+set floorplan_shadow_pattern *shadow*
+set floorplan_last_exported_pattern *last_exported*
+set floorplan_west_pair_pattern *bytes*
+set floorplan_east_pair_pattern *packets*
+set floorplan_outer_pins {upd_*}
+set floorplan_drain_pins {drain_*}
+set floorplan_drain_span 30.0
+set floorplan_pin_layers {M4 M5}
+set floorplan_row_halo {1.0 1.0}
+
+# Taps and end caps
+set taps_distance 25
+set taps_row_min_width 0
+
+# Power grid
+set grid_rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 0.30}
+set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 0.513}
+set grid_pin_layers {M6}
+
+# Scan
+set scan_chains {clk {0 1 2 3}}
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_sync_first_stage *meta_q*
+set scan_pin_edge south
+set scan_band_height 2.16
+
+# Global placement
+set place_density 0.60
+
+# Placement repair
+set repair_buffer_ports 0
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0
+
+# Reports
+set report_path_count 20
+set report_picture_resolution 0.2
+
+# Floorplan check
+set check_utilization {base 50 varlen 54}
+set check_utilization_tolerance 4
+set check_keepout 5.0
+set check_keepout_masters fake*
+set check_hold_buffers_per_pin 5
+set check_hold_buffer BUFx2_ASAP7_75t_R
+set check_chain_count {clk 4}
+set check_chain_imbalance 1
+set check_top_layer M6

@@ -1,0 +1,64 @@
+# Top settings by stage
+
+# Design
+set design_netlist_name synth/synth.v
+set design_signal_layers {M2 M7}
+set design_clock_layers {M4 M7}
+set design_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set floorplan_die {0 0 608 206}
+set floorplan_core_margin {0 0}
+set floorplan_strip 5.0
+set floorplan_channel 10.0
+# Put slice origins on a 0.432 um grid, a whole number of sites and of M1, M3 and M5 pitches,
+# to keep the slice pins on the top's tracks
+set floorplan_block_grid 0.432
+set floorplan_pin_layers {M4 M5}
+set floorplan_west_pin_layers {M4 M6}
+set floorplan_west_pin_span 80.0
+set floorplan_row_halo {0.54 0.27}
+
+# Taps and end caps
+set taps_distance 25
+# Drop the row pieces in the channels, which stay plain
+set taps_row_min_width 14.0
+
+# Power grid
+set grid_rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 0.30}
+set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 0.513}
+set grid_m7 {width 0.544 spacing 4.456 pitch 10.0 offset 2.0}
+set grid_m6_m7_cut_pitch {0.08 0.08}
+set grid_pin_layers {M7}
+
+# Scan
+set scan_chains {clk {32 33 34} clk_export {35}}
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_sync_first_stage *meta_q*
+set scan_pin_edge west
+set scan_band_height 2.16
+
+# Global placement
+set place_density 0.60
+
+# Placement repair
+set repair_buffer_ports 1
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0
+
+# Reports
+set report_path_count 20
+set report_picture_resolution 0.25
+
+# Floorplan check
+set check_utilization {}
+set check_keepout_masters fake*
+set check_hold_buffer BUFx2_ASAP7_75t_R
+set check_chain_count {clk 3 clk_export 1}
+set check_chain_imbalance 1
+set check_channel_max 12.0
+set check_top_layer M7

@@ -1,0 +1,149 @@
+# Placement flow by level
+
+REVISION ?= base
+FLOW_THREADS ?= 8
+RUN_ROOT ?= build
+
+# Default to the open tools
+PNR ?= openroad
+pnr_run ?= $(PNR) -exit -no_init -threads $(FLOW_THREADS) -log $(2) $(1)
+PICTURE_TOOL ?= openroad -no_init -exit
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# List stages, inputs and settings
+FLOW_STAGES := floorplan taps grid scan_swap global_place scan_stitch place
+input_floorplan := netlist
+input_taps := floorplan
+input_grid := taps
+input_scan_swap := grid
+input_global_place := scan_swap
+input_scan_stitch := global_place
+input_place := scan_stitch
+settings_floorplan := floorplan
+settings_taps := taps
+settings_grid := grid
+settings_scan_swap := scan
+settings_global_place := place
+settings_scan_stitch := scan
+settings_place := repair
+
+run_dir = $(RUN_ROOT)/$(1)-$(REVISION)
+NETLIST_cse_slice ?= $(call run_dir,cse_slice)/synth/synth.v
+NETLIST_cse_top ?= $(call run_dir,cse_top)/synth/synth.v
+SDC_cse_slice ?= constraints/cse_slice.func.sdc
+SDC_cse_top ?= constraints/cse_top.func.sdc
+SLICE_ABSTRACT ?= $(call run_dir,cse_slice)/abstract
+SLICE_VIEWS := $(SLICE_ABSTRACT)/cse_slice.lef $(SLICE_ABSTRACT)/cse_slice.slow.lib
+VIEWS_cse_slice :=
+VIEWS_cse_top := $(SLICE_VIEWS)
+
+stage_env = LEVEL=$(1) REVISION=$(REVISION) RUN_DIR=$(call run_dir,$(1)) FLOW_THREADS=$(FLOW_THREADS) \
+  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SLICE_ABSTRACT=$(SLICE_ABSTRACT)
+
+# Run one stage
+define run_stage
+@mkdir -p $(call run_dir,$(1))/logs
+@echo "$(1)-$(REVISION) $(2): running"
+@start=$$(date +%s); \
+$(call stage_env,$(1)) $(3) $(call pnr_run,flow/$(4).tcl,$(call run_dir,$(1))/logs/$(2).log) > /dev/null 2>&1 || \
+  { tail -n 30 $(call run_dir,$(1))/logs/$(2).log; echo "$(1)-$(REVISION) $(2): failed, see logs/$(2).log"; exit 1; }; \
+seconds=$$(( $$(date +%s) - start )); \
+echo "$(2) $$seconds s" >> $(call run_dir,$(1))/logs/times.txt; \
+echo "$(1)-$(REVISION) $(2): done in $$seconds s"
+endef
+
+# Write a content stamp
+# The stamp changes only with the content of the inputs and settings, so new dates alone redo nothing.
+define write_stamp
+@mkdir -p $(dir $@)
+@{ md5sum $(filter-out FORCE %.cfg.tcl,$^); grep -E '^set (design|$(2))_' flow/$(1).cfg.tcl; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1)-$(REVISION) $(notdir $(basename $@)): inputs changed"; fi
+endef
+
+stage_input = $(if $(filter netlist,$(input_$(2))),$(NETLIST_$(1)),$(call run_dir,$(1))/$(input_$(2)).odb)
+
+# Define the stage rules
+define stage_rules
+$(call run_dir,$(1))/$(2).odb: $(call run_dir,$(1))/stamps/$(2).sum
+	$$(call run_stage,$(1),$(2),,$(2))
+
+$(call run_dir,$(1))/stamps/$(2).sum: $(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl \
+    flow/$(1).cfg.tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+	$$(call write_stamp,$(1),$(settings_$(2)))
+endef
+
+# Define the level rules
+define level_rules
+$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+
+$(call run_dir,$(1))/reports/place_summary.txt: $(call run_dir,$(1))/stamps/report.sum
+	$$(call run_stage,$(1),report,,report)
+
+$(call run_dir,$(1))/stamps/report.sum: $(call run_dir,$(1))/place.odb flow/report.tcl flow/common.tcl \
+    flow/$(1).cfg.tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+	$$(call write_stamp,$(1),report)
+
+$(call run_dir,$(1))/reports/check_floorplan.txt: $(call run_dir,$(1))/place.odb scripts/check_floorplan.tcl \
+    flow/$(1).cfg.tcl $(SDC_$(1))
+	@echo "$(1)-$(REVISION): checking floorplan and scan"
+	@$(call stage_env,$(1)) DATABASE=$(call run_dir,$(1))/place.odb $$(call pnr_run,scripts/check_floorplan.tcl,$$@.log) \
+	  > /dev/null 2>&1 || { grep -E '^(PASS|FAIL)|passed|rror' $$@.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $$@.log | tee $$@
+
+runs/$(1)-$(REVISION).place.png: $(call run_dir,$(1))/place.odb flow/picture.tcl flow/$(1).cfg.tcl
+	@echo "$(1)-$(REVISION): drawing $$@"
+	@$(call stage_env,$(1)) PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl \
+	  > $(call run_dir,$(1))/logs/picture.log 2>&1 || { tail -n 20 $(call run_dir,$(1))/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call level_rules,cse_slice))
+$(eval $(call level_rules,cse_top))
+
+# Write the slice views
+$(SLICE_ABSTRACT)/cse_slice.slow.lib: $(call run_dir,cse_slice)/stamps/abstract.sum
+	$(call run_stage,cse_slice,abstract_slow,CORNER=slow,abstract)
+	$(call run_stage,cse_slice,abstract_fast,CORNER=fast,abstract)
+	$(call run_stage,cse_slice,abstract_typical,CORNER=typical,abstract)
+
+$(SLICE_ABSTRACT)/cse_slice.lef: $(SLICE_ABSTRACT)/cse_slice.slow.lib
+
+$(call run_dir,cse_slice)/stamps/abstract.sum: $(call run_dir,cse_slice)/place.odb flow/abstract.tcl flow/common.tcl \
+    flow/cse_slice.cfg.tcl $(SDC_cse_slice) FORCE
+	$(call write_stamp,cse_slice,abstract)
+
+# Test the check on damage
+$(call run_dir,cse_slice)/bad.odb: $(call run_dir,cse_slice)/place.odb tests/cases/floorplan_bad.tcl
+	@$(call stage_env,cse_slice) $(call pnr_run,tests/cases/floorplan_bad.tcl,$(call run_dir,cse_slice)/logs/bad.log) \
+	  > /dev/null 2>&1 || { tail -n 20 $(call run_dir,cse_slice)/logs/bad.log; exit 1; }
+
+# Name the targets
+.PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures \
+  check-floorplan-bad FORCE
+FORCE:
+
+slice-place: $(call run_dir,cse_slice)/reports/place_summary.txt
+	@cat $<
+
+slice-abstract: $(SLICE_VIEWS)
+
+top-place: $(call run_dir,cse_top)/reports/place_summary.txt
+	@cat $<
+
+slice-check: $(call run_dir,cse_slice)/reports/check_floorplan.txt
+
+top-check: $(call run_dir,cse_top)/reports/check_floorplan.txt
+
+slice-picture: runs/cse_slice-$(REVISION).place.png
+
+top-picture: runs/cse_top-$(REVISION).place.png
+
+place-pictures: slice-picture top-picture
+
+check-floorplan-bad: $(call run_dir,cse_slice)/bad.odb
+	@echo "cse_slice-$(REVISION): checking a damaged floorplan, which must fail"
+	@if $(call stage_env,cse_slice) DATABASE=$< $(call pnr_run,scripts/check_floorplan.tcl,$<.log) > /dev/null 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $<.log; echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; \
+	else \
+	  grep -E '^FAIL' $<.log; echo "check-floorplan-bad: the check failed as it must"; \
+	fi
