@@ -43,8 +43,8 @@ DONT_USE ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
 # Named files come first, and every other module is found in RTL_SEARCH by its file name.
 RTL_DIR ?= $(ROOT)/rtl
 RTL_SEARCH ?= $(RTL_DIR)
-SLICE_SOURCES ?= $(RTL_DIR)/cse_slice.sv $(RTL_DIR)/cse_packer_$(REVISION).sv
-TOP_SOURCES ?= $(RTL_DIR)/cse_top.sv
+SLICE_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_slice.sv $(RTL_DIR)/cse_packer_$(REVISION).sv
+TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top.sv
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_SEARCH)))
 CONSTRAINTS_DIR ?= $(ROOT)/constraints
 SIGNOFF_SDC_DIR ?= /opt/signoff
