@@ -7,7 +7,7 @@ set design_clock_layers {M4 M7}
 set design_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
-set floorplan_die {0 0 608 206}
+set floorplan_die {0 0 667.456 206}
 set floorplan_core_margin {0 0}
 set floorplan_strip 5.0
 set floorplan_channel 10.0
