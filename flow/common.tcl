@@ -142,6 +142,29 @@ proc check_blocks {} {
   report_step "[llength $placed] blocks legal"
 }
 
+# Stop on open supply pins
+proc check_supplies {} {
+  set rails {POWER VDD GROUND VSS}
+  set checked 0
+  set open {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {![dict exists $rails $type]} continue
+      incr checked
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getName] ne [dict get $rails $type]} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    puts [join [lrange $open 0 19] \n]
+    error "[llength $open] of $checked supply pins are not on VDD or VSS"
+  }
+  report_step "$checked supply pins on VDD and VSS"
+}
+
 proc save_stage {stage} {
   global run_dir
   write_db $run_dir/$stage.odb

@@ -119,7 +119,7 @@ $(call run_dir,cse_slice)/bad.odb: $(call run_dir,cse_slice)/place.odb tests/cas
 
 # Name the targets
 .PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures \
-  check-floorplan-bad FORCE
+  check-floorplan-bad check-flow-bad FORCE
 FORCE:
 
 slice-place: $(call run_dir,cse_slice)/reports/place_summary.txt
@@ -147,3 +147,11 @@ check-floorplan-bad: $(call run_dir,cse_slice)/bad.odb
 	else \
 	  grep -E '^FAIL' $<.log; echo "check-floorplan-bad: the check failed as it must"; \
 	fi
+
+# Feed bad inputs to the flow checks
+check-flow-bad: $(call run_dir,cse_slice)/place.odb tests/cases/flow_bad_inputs.tcl
+	@echo "cse_slice-$(REVISION): feeding bad inputs to the flow checks, which must fail"
+	@$(call stage_env,cse_slice) $(call pnr_run,tests/cases/flow_bad_inputs.tcl,$(call run_dir,cse_slice)/logs/flow_bad.log) \
+	  > /dev/null 2>&1 || { grep '^flow-bad:' $(call run_dir,cse_slice)/logs/flow_bad.log || \
+	  tail -n 20 $(call run_dir,cse_slice)/logs/flow_bad.log; exit 1; }
+	@grep '^flow-bad:' $(call run_dir,cse_slice)/logs/flow_bad.log

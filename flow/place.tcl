@@ -31,10 +31,11 @@ report_step "placement legal"
 # Check the endpoints
 check_timed_endpoints
 
-# Check the rail connections
+# Check the rails and supply pins
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+check_supplies
 
 # Write the netlist for equivalence
 write_verilog -remove_cells [list $tap_master] $run_dir/place.v
