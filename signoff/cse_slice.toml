@@ -1,0 +1,80 @@
+# Skiddaw-CSE slice, both revisions
+include = "signoff/cse_slice.limits.toml"
+name = "cse_slice-$revision"
+design = "designs/cse_slice-$revision.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/cse_slice-$revision/synth/synth.v"
+def = "build/cse_slice-$revision/final.def"
+gds = "build/cse_slice-$revision/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cse_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cse_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/macros/fakeram7_64x256.v"]
+
+# Slice port budgets, derived in the plan
+[[timing.port]]
+name = ["upd_valid", "upd_index*", "upd_bytes*", "upd_packets*"]
+input_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["upd_ready"]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "snap_start", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "drain_ready"]
+input_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["snap_done", "sweep_busy", "cfg_rvalid", "cfg_rdata*", "drain_valid", "drain_data*", "drain_last"]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan ports, in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every other port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location during layout; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
