@@ -58,12 +58,15 @@
     "plusargs": [
       "+test=workload",
       "+test=pipeline",
+      "+test=freeze",
       "+test=threshold",
       "+test=config",
       "+test=merge",
       "+test=backpressure",
       "+test=reset_core",
-      "+test=reset_export"
+      "+test=reset_export",
+      "+test=reset_core +seed=2",
+      "+test=reset_export +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
