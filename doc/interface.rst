@@ -143,10 +143,13 @@ Bits        Field
 =========== ==============================================================================================
 
 READ_STATUS returns in bits 15:0 the number of the last accepted snapshot, or 0xFFFF when none has been accepted
-since the core reset. The done status of a snapshot is a response word with opcode 0x5, status OK, and the snapshot's
+since the core reset. Its word is built in the cycle it is first offered on ``cfg_out``, so it never shows busy after
+the done status has been sent. The done status of a snapshot is a response word with opcode 0x5, status OK, and the snapshot's
 number. Error responses are always one word: a READ_THRESHOLD with an error returns no data words.
 
-The following are answered with an error and change nothing:
+The following are answered with an error and change nothing. When a command has more than one fault, BAD_ARGUMENT
+is reported before BUSY. A command is judged busy or not at the edge that accepts its last word, and a SNAPSHOT
+accepted at the same edge as the done status is still answered BUSY.
 
 - a class at or above ``THRESHOLD_CLASSES`` in a threshold or class command: BAD_ARGUMENT;
 - WRITE_THRESHOLD or WRITE_CLASS while the top is busy: BUSY (the data words of WRITE_THRESHOLD are still taken);
@@ -159,8 +162,9 @@ slice, and is answered once.
 Ordering
 ~~~~~~~~
 
-Commands are taken one at a time. After the last word of a command, ``cfg_in_ready`` stays low until the command's
-response, if it has one now, has been accepted on ``cfg_out``. A SNAPSHOT accepted without error has no immediate
+Commands are taken one at a time. ``cfg_in_ready`` is low for at least two cycles after each accepted word, so the
+channel takes at most one word every three cycles. After the last word of a command, ``cfg_in_ready`` stays low until
+the command's response, if it has one now, has been accepted on ``cfg_out``. A SNAPSHOT accepted without error has no immediate
 response, so further commands are taken during its scan. The done status is an extra response. It never splits a
 multi-word response, and when it and a command response are ready in the same cycle, the done status is sent first.
 
@@ -180,7 +184,7 @@ class map, per counter           4       0        The counter's class (only the 
 ================================ ======= ======== ===========================================================
 
 With the reset thresholds of 1, a snapshot exports exactly the counters that changed since their last export. A
-threshold of 0 exports every counter at every snapshot. ``THRESHOLD_CLASSES`` is 8 in this design.
+threshold of 0 exports every counter at every snapshot. ``THRESHOLD_CLASSES`` is 16 in this design, so every 4-bit class is valid.
 
 Records
 -------
@@ -240,7 +244,8 @@ The payload is the frame's records back to back. Beat j carries bits 128j to 128
 bit in ``exp_data[127]``, and the last beat is filled with zeros. A frame of n fixed records has ceil(144 n / 128)
 payload beats, so a full frame has 18.
 
-The trailer holds zeros in bits 127:32 and the frame's CRC in bits 31:0. The CRC is CRC-32 of IEEE 802.3 (polynomial
+The trailer holds zeros in bits 127:32 and the frame's CRC in bits 31:0, as the 32-bit value that the standard
+defines (the check value of the ASCII string "123456789" is 0xCBF43926). The CRC is CRC-32 of IEEE 802.3 (polynomial
 0x04C11DB7, reflected, initial value and final XOR 0xFFFFFFFF) over the header and payload beats, each beat taken as 16
 bytes from ``exp_data[127:120]`` to ``exp_data[7:0]``.
 

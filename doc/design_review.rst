@@ -1,0 +1,66 @@
+Skiddaw-CSE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time
+by reading the plan against the requirements. Each finding below was shown with a concrete failing case. The table
+gives the case, the fix that went into the plan and the RTL, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument of tb/tb_cse.sv, and the protocol models by their make target in model/model.mk.
+
+First review
+------------
+
+===== ======== ================================================ ============================================ ================================================
+Id    Severity Failing case                                     Fix                                          Covered by
+===== ======== ================================================ ============================================ ================================================
+R1    serious  Updates to counter c two cycles apart: the       Bypass from the write stage as well as the   ``pipeline`` (c c, c x c, c c c at full rate,
+               second read meets the first write on one edge,   add stage, the add stage first               with and without a scan); ``pipeline_two`` and
+               the register file returns the old word and the                                                ``pipeline_four`` models; the variant without
+               first update is lost                                                                          the write-stage bypass fails
+R2    serious  The scanner read the single-port shadow at p+1   Shadow read in the bubble's write stage      ``pipeline`` (scan under full-rate first-touch
+               while a copy from an update at p-2 wrote it      (p+3), live data delayed two cycles          updates); assertion in ``cse_shadow_mem``;
+                                                                                                             models, variant with the read at p+1 fails
+R3    serious  ``saved`` looked up two cycles before the write  ``saved`` set at the lookup, the bypassed    ``pipeline`` (one counter around the freeze and
+               it guards: two updates after the freeze both     operand copied, shadow read at p+3           around its own slot); models, variants with
+               copied                                                                                        ``saved`` set late or the raw word copied fail
+R4    serious  The 128-cycle sweep left last-exported rows      256-cycle sweep of last-exported; ready and  ``reset_core`` (snapshot in the first cycle
+               128 to 255 unknown                               ``cfg_in_ready`` low until every slice is    after the sweep, all counters checked)
+                                                                done
+R5    minor    Last-exported was written for dropped deltas,    Written only when the record enters staging  ``threshold`` (a counter grows under its
+               so a slowly growing counter was never exported                                                threshold for several snapshots, then is
+                                                                                                             exported with the sum)
+R6    serious  Gates closed during reset and the sweep, so the  Every gate enabled during reset and the      ``reset_core`` in the four-state simulator;
+               zone stayed unknown and shift would stop         sweep, test enable from ``scan_en``          the scan shift run of the routed netlists is
+                                                                                                             not built yet
+R7    serious  A registered reset tree left ``updK_ready``      Ready and valid flops cleared first, the     ``reset_core`` and ``reset_export`` hold
+               high for 4 edges after ``rst_n`` fell            logic one cycle later, a bounded latency     valid across the reset and fail on a
+                                                                                                             transfer at the 7th edge or later
+R8    serious  Resetting one FIFO side moved its Gray pointer   Both sides reset together, pointers never    ``reset_core`` and ``reset_export`` in
+               by several bits, and a cut frame ran into the    zeroed while the other side can see them,    mid-frame: next beat is a header with
+               next                                             cut frames abandoned, frames numbered        ``exp_first``, correct CRC, next sequence
+R9    serious  A second SNAPSHOT during a scan froze the        Busy flag from acceptance to the done        ``config`` (during the scan and during the
+               slices again                                     status; BUSY response, nothing broadcast     export); ``messages_two`` and
+                                                                                                             ``messages_three`` models
+R10   minor    About 3 cycles of uncounted slack in the         Every stage counted in the plan; slots from  ``workload`` prints ``snapshot_cycles`` (1,037
+               1,040-cycle path                                 the freeze; packer write before the drain    in ``base`` and ``varlen``)
+===== ======== ================================================ ============================================ ================================================
+
+Second review
+-------------
+
+===== ======== ================================================ ============================================ ================================================
+Id    Severity Failing case                                     Fix                                          Covered by
+===== ======== ================================================ ============================================ ================================================
+S1    serious  An export reset in mid-frame lost part of a      Frames start and end on beat boundaries of   ``reset_export`` in mid-frame, with every
+               record; the framer then sent a new header and    whole records. The framer drops the rest of  later record checked against the model
+               the rest of the cut frame, misaligned under a    the cut frame through its last beat, and
+               valid CRC                                        only records outside it survive
+S2    serious  After a core reset alone the collector could     ``exp_first`` output marks every header      ``reset_core`` with a collector that is not
+               not find the next header, so it also lost the    beat; the collector drops an unfinished      cleared by the reset
+               next good frame                                  frame when it sees it
+S3    serious  Asynchronously asserted resets switched ready    Reset inputs synchronized for assertion as   ``reset_core`` and ``reset_export`` check
+               and valid in the setup window of running         well as release; ready and valid flops       the bounded latency; clock-gate enables and
+               neighbours and could glitch clock-gate enables   first, the logic one cycle later             ready now come from flops only
+S4    serious  A slice holding the merge for a frame whose      At most 16 records a frame; a slice offers   ``merge`` (slice 0 passes counter 0 only,
+               scan was still running stalled the others, so    a frame only when all of it is in staging,   slice 1 all 256, snapshot within 1,040
+               the snapshot took about 1,600 cycles             and closes a short frame at the scan's end   cycles)
+===== ======== ================================================ ============================================ ================================================

@@ -1,0 +1,310 @@
+Skiddaw-CSE implementation plan
+===============================
+
+Skiddaw-CSE is the counter snapshot and export engine of a 51.2 Tb/s switch. It keeps a 64-bit byte count and a 64-bit
+packet count for each of 2,048 counters, freezes all of them at once on a SNAPSHOT command, and exports the deltas that
+pass a per-class threshold as framed records. It is built in ASAP7 for a 1.125 GHz core clock at the slow corner (SS,
+0.63 V, 100 C) as two hardened levels. Eight copies of one slice layout (``cse_slice``) sit in two rows of four, and the
+top (``cse_top``) holds the shared logic in a horizontal spine between the rows. The ports, packets, records, frames
+and reset outcomes are specified in *Skiddaw-CSE interface* (doc/interface.rst); this plan gives the structure, the
+sizes and the budgets behind it.
+
+Levels and revisions
+--------------------
+
+========== ================================= ================= ============== ================================
+Level      Module                            Instances         Planned cells  Sign-off configuration
+========== ================================= ================= ============== ================================
+Slice      ``cse_slice``                     ``u_slice0`` to   20,600         ``cse_slice-base``,
+                                             ``u_slice7``                     ``cse_slice-varlen``
+Top        ``cse_top`` (own logic only)      1                 16,800         ``cse_top-base``,
+                                                                              ``cse_top-varlen``
+========== ================================= ================= ============== ================================
+
+Two revisions are built from one tree. ``base`` packs fixed 144-bit records (rtl/cse_packer_base.sv), and ``varlen``
+strips leading zero bytes with a length code per field (rtl/cse_packer_varlen.sv). Both files define the module
+``cse_packer``, so the revision is chosen by the file list alone and the rest of the RTL, the outlines and the pin
+files are shared.
+
+Clocks, resets and modes
+------------------------
+
+============== =============== ================ ========== =================== =====================
+Clock          Port            func period      shift      Uncertainty         Domain
+============== =============== ================ ========== =================== =====================
+``clk``        ``clk``         888.89 ps        10 ns      25 ps setup, 8 hold Slices and spine
+``clk_export`` ``clk_export``  1,000 ps         10 ns      30 ps setup, 8 hold Export FIFO read side,
+                                                                               export port
+============== =============== ================ ========== =================== =====================
+
+The two clocks are asynchronous. The only crossing is the export FIFO, whose Gray pointers pass through two-stage
+synchronizers (``cse_sync``) and whose storage is read on the export side only after the synchronized write pointer has
+passed the entry. Every constraint file sets 5% OCV derates on cells and nets, and 10% on the SRAM macros, which have a
+typical view only.
+
+Each reset input is synchronized to its own clock for assertion and release, so no output changes between clock edges.
+The core reset then runs through a registered tree of equal depth to all eight slices, so every slice enters and leaves
+reset on the same cycle. Inside each domain the ready and valid flops are cleared first and the logic behind them one
+cycle later. Reset latency, from the reset input to the last possible transfer, is at most six edges:
+
+========================================= ========
+Stage                                     Edges
+========================================= ========
+Two-stage synchronizer                    2
+Reset tree to the slice pins              2
+Slice ``upd_ready`` flop cleared          1
+Last transfer possible at the next edge   1
+========================================= ========
+
+Synchronous assertion replaces the asynchronously asserted reset of the first plan. With an asynchronous assertion the
+ready and valid outputs fell at an arbitrary time in the cycle, and a running neighbour could sample them in its setup
+window; the clock-gate enables had the same hazard. The cost is that a reset takes effect a few cycles after its input
+falls, which is harmless because every transfer before that point is lost in the reset anyway.
+
+Inside a slice every flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is high, and every clock gate is
+held open through its test enable.
+
+Slice
+-----
+
+A slice serves one pipe. It takes one update per cycle, holds 256 counters, and on a snapshot scans all 256 and writes
+the passing deltas into its staging buffer.
+
+============== ================================== ===== ===================================================
+Memory         Kit macro                          Count Use
+============== ================================== ===== ===================================================
+Live counters  fakeregfile_128x64 (1R1W)          4     bank = index[0]; a bytes and a packets macro a bank
+Shadow         fakeram_256x128 (1RW)              1     frozen value of counters updated before their scan
+Last exported  fakeram_256x128 (1RW)              1     value exported at the counter's last export
+Staging        fakeram7_64x256 (1RW)              1     packed records awaiting the merge
+============== ================================== ===== ===================================================
+
+The macros sit behind wrappers (``cse_rf_128x64``, ``cse_ram_256x128``, ``cse_ram_64x256``). The kit ships the register
+file with a model of the wrong ports and the 64x256 with none, so the project's own simulation models are in
+models/macros/.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+===== ========= =================================================================================================
+Cycle Stage     Work
+===== ========= =================================================================================================
+0     Port      Transfer captured in flops at the outer edge
+1     Read      Live read of both macros of the bank; ``unscanned`` and ``saved`` looked up, ``saved`` set when this
+                update will copy
+2     Add       Read data plus increments, with bypass from the add stage and from the write stage
+3     Write     Live write; shadow write of the old, bypassed value when the counter was unscanned and not saved
+===== ========= =================================================================================================
+
+The register file returns the old word when a read and a write of one row meet on one edge, so an update two cycles
+behind another to the same counter needs the write-stage bypass, and one a cycle behind needs the add-stage bypass.
+The add with the add-stage bypass is the one-cycle loop of the slice. An update reaches the live write 3 cycles after
+the port, within the limit of 5.
+
+Snapshot and slot schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice freezes at the edge that ends the cycle in which ``snap_start`` is high. At that edge ``unscanned`` becomes
+all ones and ``saved`` all zeros. Updates accepted before it belong to the snapshot, including those still in the
+pipeline, and never copy. During the scan the port is not ready in one cycle of each slot of four (cycle p). The scanner
+takes the read stage of that bubble (p+1) to read the live row, sample ``saved`` and clear ``unscanned``, and the write
+stage (p+3) to read the shadow when ``saved`` was set, because no copy can write the single-port shadow in that cycle.
+The live data waits two cycles to match.
+
+Record path
+~~~~~~~~~~~
+
+``cse_delta`` reads the last-exported value and subtracts it from the frozen value, for bytes and packets.
+``cse_threshold`` compares both deltas with the thresholds of every class in parallel and selects the counter's class.
+``cse_packer`` turns a passing counter into a record, closes a frame at 16 records or at the end of the scan, and writes
+whole 256-bit rows into staging. The last-exported value is written only when the record enters staging, so a dropped
+delta keeps growing. ``cse_staging`` keeps a descriptor for each closed frame and offers a frame to the merge only when
+all of it is in staging. It also tells the scanner when the records already in flight might not fit, and the scanner
+then waits.
+
+Top
+---
+
+========================== ============================================================================================
+Unit                       Role
+========================== ============================================================================================
+``cse_cfg_rx``             Takes command packets, answers errors and BUSY, keeps the busy flag
+``cse_cfg_tx``             Sends responses and the snapshot-done status
+``cse_snap_bcast``         Registered broadcast of ``snap_start`` and register accesses, equal depth to every slice
+``cse_merge_node`` (four)  One a column on the spine: merges the north slice, the south slice and the stream from the
+                           east, whole frames only, and writes the slice number into the descriptor
+``cse_framer``             Turns slice frames into export frames: header with sequence number, payload, CRC trailer
+``cse_crc32``              128-bit parallel CRC-32
+``cse_export_fifo``        Asynchronous FIFO into ``clk_export``, Gray pointers through ``cse_sync``
+``cse_export_port``        Registered export outputs at the west edge
+``cse_reset_sync``         Reset synchronizers of both domains
+========================== ============================================================================================
+
+The merge is a chain along the spine rather than eight buses running to the west edge, so only one 128-bit stream and
+the configuration chain reach the west end. Every signal between the top and a slice, other than the update ports, is
+registered in the top beside the slice, so both levels see flop-to-pin and pin-to-flop paths at their boundary.
+
+Snapshot cycle count
+--------------------
+
+The requirement is at most 1,040 cycles from the acceptance of the SNAPSHOT command on ``cfg_in`` to the done status
+on ``cfg_out``. Every stage is counted from the accepting edge (edge 0):
+
+=================================================================== ======== ==========
+Stage                                                               Cycles   Edge
+=================================================================== ======== ==========
+Command word to ``snap_start`` at every slice                       3        3
+Freeze edge                                                         1        4
+Pre-freeze updates written; first bubble at edge 6, first live read 3        7
+255 further slots of 4 cycles, last live read                       1,020    1,027
+Live data waits for the shadow read                                 2        1,029
+Scanner output register (``scan_valid`` of counter 255)             1        1,030
+Delta, threshold and packer to staging, ``snap_done``               4        1,034
+``snap_done`` to the done status on ``cfg_out``                     3        1,037
+=================================================================== ======== ==========
+
+The workload run of the testbench measures 1,037 cycles in both revisions. The 3 cycles of slack are kept for later
+changes, and the ``varlen`` packer must not add a cycle to this path. The packer's last staging write has priority
+over the drain, so a frame leaving staging never delays the done status. The slot schedule cannot start earlier,
+because the first live read must follow the write of the last update accepted before the freeze (edge 6), which the
+protocol model of the pipeline confirms.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the port registers. The requirement gives the update inputs, the
+configuration ports and the export outputs. ``updK_ready`` and ``exp_ready`` are left open there and derived here.
+
+================================= ========= ========== ==========================================================
+Port                              Level     Budget     Reason
+================================= ========= ========== ==========================================================
+``updK_valid``, index, increments top       445 ps in  The requirement
+``updK_ready``                    top       400 ps out The pipe's ready flop sits as far away as its data flops.
+                                                       Giving it 400 ps leaves 464 ps inside the engine for a
+                                                       flop at the outer edge, its buffer and the 5 um strip.
+``cfg_*``                         top       360 ps     The requirement, both directions
+``exp_data``, valid, first, last  top       450 ps out The requirement
+``exp_ready``                     top       450 ps in  The DMA block's ready flop is as far as its data capture
+                                                       flops, so it gets the data's budget.
+``upd_*`` inputs                  slice     470 ps in  445 ps at the top's port plus 25 ps for the strip buffer
+``upd_ready``                     slice     420 ps out 400 ps at the top's port plus 20 ps for the strip
+Other inputs                      slice     250 ps in  A top register beside the slice, its clock-to-output and
+                                                       about 20 um of wire
+Other outputs                     slice     250 ps out The same register's setup and wire
+================================= ========= ========== ==========================================================
+
+Port drivers are BUFx4_ASAP7_75t_L and port loads 10 fF at both levels.
+
+Size
+----
+
+Cells are counted in the synthesized netlist (slow corner, registers kept by name, clock gates kept).
+``THRESHOLD_CLASSES`` moves the slice most, because every class adds a 64-bit byte threshold, a 64-bit packet
+threshold and two 64-bit comparators. The first synthesis of the complete RTL, at 8 classes, gave 17,050 slice cells
+against the planned 24,000, so the parameter was raised to 16, the largest accepted value and the one nearest the
+plan.
+
+================== ========= ============ ============ =========================================================
+Level              Classes   Cells        Flops        Against the plan
+================== ========= ============ ============ =========================================================
+Slice ``base``     8         17,050       4,239        29% under 24,000
+Slice ``base``     16        20,637       5,504        14% under 24,000
+Slice ``varlen``   16        22,686       5,716        9.9% over ``base``
+Top (own logic)    16        16,801       7,662        5% over 16,000
+================== ========= ============ ============ =========================================================
+
+The slice stays under its estimate with the largest accepted class count, so its planned size is corrected to 20,600
+cells in ``base`` and 22,700 in ``varlen``. The sign-off ceiling of 48,000 cells is unaffected. The ``varlen`` packer
+adds 9.9% to the slice, a little more than the 8% that the requirements expect, most of it in the alignment stage
+beside the staging macro.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is 156.816 x 88 um with its outer edge to the north. The height is set by the 84 um tall
+256x128 macros, which are placed unrotated at the east and west ends with their pin edges facing inward (the west one,
+the shadow, mirrored about its y axis). The four live register files sit on the outer edge in two pairs whose pin
+edges face the update pipeline between them: both bytes macros in the west pair and both packets macros in the east
+pair. The staging macro sits on the inner edge beside the drain port. Update pins lie on the outer edge above the
+pipeline, and the snapshot, configuration, drain, clock, reset and scan pins on the inner edge. Macros keep 5 um of
+free rows in front of their pin edges for hold buffers, and the channels between macros are 14.04 um wide so that
+every row piece keeps its taps.
+
+Utilization is standard-cell area (taps and ties included, fill and decap excluded) over the core area less the macro
+area. The outline is set so that ``varlen`` lands at 54% and ``base`` near 50% at placement:
+
+================================================ =============
+Item                                             Value
+================================================ =============
+Placed standard-cell area, ``varlen``            4,096 um2
+Free area for 54%                                7,585 um2
+Macro area (4 + 2 + 1 macros)                    5,489 um2
+Core, 313 rows of 0.27 um (84.51 um high)        13,070 um2
+Core width                                       154.66 um
+Die width with 1.08 um margins                   156.816 um
+``base`` at placement, 3,784 um2                 49.9%
+================================================ =============
+
+The die width is a whole number of 0.432 um steps, so that the slices sit on the top's tracks. The first outline of
+142 x 88 um fitted 8 classes and would hold ``varlen`` at 16 classes at 64.7%.
+
+Top
+~~~
+
+The top is 667.456 x 206 um, an aspect of 3.2:1. Slices 0 to 3 form the north row from west to east and slices 4 to
+7 the south row. The south copies are the north layout mirrored about the x axis (MX), so every slice's update port
+lies on its outer edge and its spine port on its inner edge.
+
+================================ ====================================================
+Dimension                        Derivation
+================================ ====================================================
+Width 667.456 um                 4 x 156.816 um slices, 3 x 10.064 um channels, 2 x 5 um strips
+Height 206 um                    2 x 88 um slices, 20 um spine, 2 x 5 um strips
+================================ ====================================================
+
+The channels are 10.064 um, a whole number of 0.432 um steps, within the limit of 12 um, and hold no cells. The spine
+holds the merge nodes under their columns and the configuration, framing, CRC and export FIFO at its west end.
+Configuration, export, clock, reset and scan pins lie on the west edge, and the update pins of slice K on the die edge
+directly outside it. Signals use M1 to M7 at the top and M1 to M6 in the slice.
+
+Power grid and IR drop
+----------------------
+
+The slice grid runs from M1 to M6 and ends in M6 supply pins. The top's M7 straps run over the slices and join those
+pins. The chip grid is modelled by feed points on the M7 straps at a 20 um pitch. The static IR-drop limit of 3% per
+rail is shared as 1% inside the slice and 2% at the top, since the drops of the two levels add. SRAM power is taken as
+6 mW for each 256x128 and 64x256 macro and 3 mW for each 128x64, which is 30 mW a slice.
+
+Clock trees and skew
+--------------------
+
+The core domain's skew limit of 100 ps spans the hierarchy. It is shared as 30 ps within the slice's own tree, 30 ps
+among the top's own registers, and 20 ps for matching the top's latency to each slice's clock pin plus the slice's
+insertion delay against the top's registers, which leaves 20 ps for the difference between slice copies. The export
+domain lives in the top alone and gets the whole 80 ps.
+
+In each slice, the snapshot-zone gate (scanner, delta, comparators, packer, staging drain) and the update-pipeline gate
+sit near the root of the slice's clock, so the zone's tree stops at one cell between snapshots. The macros' clock pins
+hang on the register tree rather than on a separate macro tree.
+
+Clock gating and power
+----------------------
+
+The snapshot-zone gate is enabled during a snapshot, while staging holds data, during reset and during the sweep. The
+update-pipeline gate is enabled while updates are in flight, during reset and during the sweep. Configuration registers
+are gated by their write enables, and the top's register banks by their load enables. Every gate's test enable is
+``scan_en``, so every chain shifts. At least 85% of flops must sit behind a gate, and idle power (clocks running, no
+updates or scans) must stay at or below 15% of full-load standard-cell power.
+
+Scan
+----
+
+Full scan with SDFH flops, swapped after the floorplan and stitched by location after a first global placement: four
+chains a slice, and at the top three chains on ``clk`` and one on ``clk_export``, so no chain changes clock. No chain
+ends on a synchronizer's first stage. Top-level ports ``scan_in[35:0]`` and ``scan_out[35:0]`` carry chains 4K to 4K+3
+of slice K and chains 32 to 35 of the top.
