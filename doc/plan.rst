@@ -124,6 +124,29 @@ delta keeps growing. ``cse_staging`` keeps a descriptor for each closed frame an
 all of it is in staging. It also tells the scanner when the records already in flight might not fit, and the scanner
 then waits.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+The snapshot ordering was model-checked in Murphi before the slice's control logic was finished (``make model``;
+results, sizes and every counterexample in model/RESULTS.txt). The pipeline model runs one slice cycle by cycle at
+two and four counters with both bypasses, the bitmaps, the single-port shadow, the slot schedule and staging room.
+The message model runs the host, the top and two or three slices. Both pass, and each mistaken variant of the plan
+fails. The models fixed these rules, which the RTL keeps:
+
+- The add stage takes its operand from the update one cycle ahead first, then from the one two cycles ahead, then from
+  the register file, comparing the full counter index.
+- The bitmaps are armed on the freeze edge (edge 4). This is right only because the port flops drive the read stage
+  directly, so a register added there would move the arming edge and the first bubble one edge later.
+- The first bubble comes no earlier than edge 6, so the first live read follows the write of the update of edge 3.
+- A slot starts only when staging has room for every record in flight plus the new one, and staging holds at least
+  one whole frame, since a frame drains only when it is complete.
+- The READ_STATUS word is built when it is offered on ``cfg_out``.
+
+The models leave out reset, the sweep, clock gating and scan, use one count per counter incremented by one modulo 4,
+and have no delta, threshold or packer. Each counterexample is written out in tests/cases/model_*.txt and exercised by
+the testbench: the update timing cases by ``+test=freeze`` and ``+test=pipeline``, the message cases by
+``+test=config``, and the staging cases by ``+test=backpressure``.
+
 Top
 ---
 

@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a record of its own. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the SRAMs, the specification's uncertainty, scan
+flops and clock gates in, and ideal clocks until the clock tree is built. The SRAMs have a typical timing view only,
+so every slack below that reaches a macro is an estimate. Placement runs have no global or detailed routing, so
+overflow and DRC are not measured yet. Area is placed standard-cell area.
+
+================================= ============ ========== ========= ========= ========== ============ ========= ========================
+Run                               Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC          Area um2  Record
+================================= ============ ========== ========= ========= ========== ============ ========= ========================
+cse_slice-base, 8 classes,        placement    +43.6      0         -9.1      not run    not run      3,006     `slice-size.rst`_
+142 x 88 um
+cse_slice-base, 16 classes,       placement    +64.1      0         -9.3      not run    not run      3,784     `slice-size.rst`_
+142 x 88 um (59.8%)
+cse_slice-varlen, 16 classes,     placement    +30.9      0         -9.0      not run    not run      4,091     `slice-size.rst`_
+142 x 88 um (64.7%)
+cse_slice-base, 16 classes,       placement    +41.1      0         -9.7      not run    not run      3,784     `slice-size.rst`_
+156.816 x 88 um (49.9%)
+cse_slice-varlen, 16 classes,     placement    +51.2      0         -9.2      not run    not run      4,096     `slice-size.rst`_
+156.816 x 88 um (54.0%)
+cse_top-base, 667.456 x 206 um,   placement    +75.8      0         +22.1     not run    not run      4,183     `top-place.rst`_
+against the placed slice's views
+================================= ============ ========== ========= ========= ========== ============ ========= ========================
+
+The hold figures are before the clock tree and its hold repair, which come with routing.
+
+.. _slice-size.rst: slice-size.rst
+.. _top-place.rst: top-place.rst
