@@ -9,8 +9,9 @@ model are written.
 
 A *transfer* on a valid/ready interface completes at a rising edge of its clock where both ``valid`` and ``ready`` are
 high. Cycle numbers count rising edges of ``clk`` unless the export clock is named. Every valid/ready interface follows
-the usual rules: a source that raises ``valid`` keeps it and its data stable until the transfer completes, and ``ready``
-may depend on nothing but the sink's own state.
+the usual rules: a source that raises ``valid`` keeps it and its data stable until the transfer completes, and never
+waits for ``ready`` before raising ``valid``. A sink may wait for ``valid`` before it raises ``ready``, so a DMA block
+or host that holds ``exp_ready`` or ``cfg_out_ready`` low until it sees a beat is served like any other.
 
 Top-level ports
 ---------------
@@ -82,7 +83,8 @@ When the last counter of every slice has been handled and every record is in sta
 status on ``cfg_out``. From the acceptance of the command word to the cycle in which ``cfg_out_valid`` first shows the
 done status, at most 1,040 cycles pass while staging has room and ``cfg_out_ready`` is high. This count is the figure
 ``snapshot_cycles``. The scan waits whenever a slice's staging could not take the records already in flight; the done
-status is then later by the time waited. Records leave staging for the export stream while the scan goes on and after
+status is then later by the time waited. A slice's staging holds at least 112 records (seven full frames) in either
+revision before its scan waits, so with the export stream stopped a slice takes at least 112 scan slots. Records leave staging for the export stream while the scan goes on and after
 it.
 
 Snapshots are numbered from 0 after each core reset, in the order of their acceptance. The top is *busy* from the
