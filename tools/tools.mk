@@ -75,10 +75,28 @@ endef
 synth-slice: $(SLICE_DIR)/synth/synth.v
 synth-top: $(TOP_DIR)/synth/synth.v
 
-$(SLICE_DIR)/synth/synth.v: $(SLICE_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_slice.func.sdc $(SYNTH_SCRIPT)
+# Write a content stamp of a synthesis run's inputs
+# The stamp changes only when the content of the inputs or the settings changes, so new dates alone redo nothing.
+define synth_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out TOOLS_FORCE,$^); echo '$(DONT_USE) $(VT_LIST) $(THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: TOOLS_FORCE
+TOOLS_FORCE:
+
+$(SLICE_DIR)/stamps/synth.sum: $(SLICE_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_slice.func.sdc $(SYNTH_SCRIPT) TOOLS_FORCE
+	$(synth_stamp)
+
+$(TOP_DIR)/stamps/synth.sum: $(TOP_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) $(SLICE_LIB) \
+    TOOLS_FORCE
+	$(synth_stamp)
+
+$(SLICE_DIR)/synth/synth.v: $(SLICE_DIR)/stamps/synth.sum
 	$(call synth_steps,cse_slice,$(@D),$(SLICE_SOURCES),,$(CONSTRAINTS_DIR)/cse_slice.func.sdc,$(MACRO_LIBS))
 
-$(TOP_DIR)/synth/synth.v: $(TOP_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) $(SLICE_LIB)
+$(TOP_DIR)/synth/synth.v: $(TOP_DIR)/stamps/synth.sum
 	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB))
 
 # Equivalence of a netlist with the RTL
