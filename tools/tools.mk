@@ -140,3 +140,6 @@ pnr_run = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 # Usage: $(call sim_run,FILE_LIST,TOP,SEED)
 SIM = poppy
 sim_run = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+
+# Netlist runs leave the kit's timing checks out, which would slow them about a hundredfold
+SIM_NETLIST_OPTIONS = +nospecify
