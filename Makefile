@@ -78,3 +78,156 @@ sim-bad: $(SIM_DIR)/files.f
 	@if $(call sim_run,$<,tb_cse,1) +test=no_such_test +period_ns=0.88889 > $(SIM_DIR)/bad.log 2>&1 && \
 	  [ "$$(tail -n 1 $(SIM_DIR)/bad.log)" = "BENCH PASS" ]; then \
 	  echo "sim-bad: an unknown test passed"; exit 1; else echo "sim-bad: an unknown test failed as it must"; fi
+
+# Project checks of cells, scan and reset
+# Each check runs on the placed databases and netlists unless CHECK_STAGE names a later stage. They are read as
+# they stand, so run make place first.
+CHECK_STAGE ?= place
+CHECK_DIR = build/checks-$(REVISION)
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+NETLIST_MODELS = $(wildcard models/cells/*.v) $(wildcard models/macros/*.v)
+RTL_CHECK_FILES = python3 scripts/bench_list.py designs/cse_top-$(REVISION).json files | grep -v '^tb/'
+SLICE_CHECK_NETLIST = $(call run_dir,cse_slice)/$(CHECK_STAGE).v
+TOP_CHECK_NETLIST = $(call run_dir,cse_top)/$(CHECK_STAGE).v
+TOP_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+SLICE_CHAINS = $(call run_dir,cse_slice)/reports/scan_chains.txt
+TOP_CHAINS = $(call run_dir,cse_top)/reports/scan_chains.txt
+
+.PHONY: checks check-cells check-cells-slice check-cells-top check-cells-bad scan-shift scan-shift-slice \
+  scan-shift-top scan-shift-bad reset-x reset-x-rtl reset-x-slice reset-x-chip reset-x-bad
+
+checks: check-cells check-cells-bad scan-shift scan-shift-bad reset-x reset-x-bad
+
+# Run the layout checks on THREADS rather than the flow's FLOW_THREADS
+cells_env = $(call stage_env,$(1)) FLOW_THREADS=$(THREADS)
+
+# Arguments: level, database
+define cells_check
+	@test -f $(2) || { echo "check-cells: $(2) is missing"; exit 1; }
+	@echo "$(1)-$(REVISION): checking cells, clock gates and layers of $(2)"
+	@log=$(call run_dir,$(1))/reports/check_cells.log; \
+	  $(call cells_env,$(1)) DATABASE=$(2) $(call pnr_run,scripts/check_cells.tcl,$$log) > /dev/null 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $$log | tee $(call run_dir,$(1))/reports/check_cells.txt; \
+	  [ $$status -eq 0 ] || { grep -i 'error' $$log; echo "$(1)-$(REVISION): cell check failed"; exit 1; }
+endef
+
+check-cells: check-cells-slice check-cells-top
+
+check-cells-slice:
+	$(call cells_check,cse_slice,$(call run_dir,cse_slice)/$(CHECK_STAGE).odb)
+
+check-cells-top:
+	$(call cells_check,cse_top,$(call run_dir,cse_top)/$(CHECK_STAGE).odb)
+
+# Damage the slice's cell mix, clock gating and layers
+check-cells-bad:
+	@echo "cse_slice-$(REVISION): checking a damaged database, which must fail"
+	@$(call cells_env,cse_slice) $(call pnr_run,tests/cases/cells_bad.tcl,$(call run_dir,cse_slice)/logs/cells_bad.log) \
+	  > /dev/null 2>&1 || { tail -n 20 $(call run_dir,cse_slice)/logs/cells_bad.log; exit 1; }
+	@grep '^cells-bad:' $(call run_dir,cse_slice)/logs/cells_bad.log
+	@log=$(call run_dir,cse_slice)/logs/cells_bad_check.log; database=$(call run_dir,cse_slice)/cells_bad.odb; \
+	  if $(call cells_env,cse_slice) DATABASE=$$database $(call pnr_run,scripts/check_cells.tcl,$$log) > /dev/null 2>&1; then \
+	    grep -E '^(PASS|FAIL)' $$log; echo "check-cells-bad: the check passed a damaged database"; exit 1; fi; \
+	  grep -E '^FAIL' $$log; \
+	  for item in "vt mix" "gated flops" "wire layers"; do \
+	    grep -q "^FAIL $$item:" $$log || { echo "check-cells-bad: $$item did not fail"; exit 1; }; done; \
+	  echo "check-cells-bad: the check failed as it must"
+
+# Write the kit's cell models under every Vt name of the netlists
+$(CHECK_DIR)/cells.v: scripts/cell_models.py $(TOP_NETLISTS)
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --out $@ $(TOP_NETLISTS)
+
+# Write a netlist file list
+# Timing checks are off, because none of these checks needs delays.
+# Arguments: folder, options, netlists, testbench
+define netlist_files
+	@mkdir -p $(1)
+	@printf '%s\n' $(SIM_NETLIST_OPTIONS) $(2) $(CHECK_DIR)/cells.v $(NETLIST_MODELS) $(3) $(4) > $(1)/files.f
+endef
+
+# Run a check simulation and judge its last line
+# Arguments: name, folder, top, verdict
+define check_sim
+	@start=$$(date +%s); \
+	  { $(call sim_run,$(2)/files.f,$(3),1) 2>&1; echo $$? > $(2)/status; } | tee $(2)/sim.log | \
+	  grep -E '^(PASS|FAIL|ERROR)|^(scan shift|reset x):'; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ "$$(cat $(2)/status)" -ne 0 ] || [ "$$(tail -n 1 $(2)/sim.log)" != "$(4)" ]; then \
+	    echo "$(1): failed after $$seconds s, see $(2)/sim.log"; exit 1; fi; \
+	  echo "$(1): passed in $$seconds s"
+endef
+
+# Run a check simulation that must fail on the given line
+# Arguments: name, folder, top, verdict of a pass, expected failure
+define check_sim_bad
+	@$(call sim_run,$(2)/files.f,$(3),1) > $(2)/sim.log 2>&1; status=$$?; \
+	  grep -E '^FAIL' $(2)/sim.log; \
+	  if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(2)/sim.log)" = "$(4)" ]; then \
+	    echo "$(1): the damaged design passed"; exit 1; fi; \
+	  grep -q '$(5)' $(2)/sim.log || { tail -n 20 $(2)/sim.log; echo "$(1): failed, but not on $(5)"; exit 1; }; \
+	  echo "$(1): failed as it must"
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: folder = $(CHECK_DIR)/scan-slice
+scan-shift-slice: $(CHECK_DIR)/cells.v
+	@echo "cse_slice-$(REVISION): shifting every scan chain of $(SLICE_CHECK_NETLIST)"
+	@mkdir -p $(folder)
+	@python3 scripts/scan_chains.py --netlist $(SLICE_CHECK_NETLIST) --report $(SLICE_CHAINS) \
+	  --out $(folder)/scan_chains.svh
+	$(call netlist_files,$(folder),+incdir+$(folder),$(SLICE_CHECK_NETLIST),tests/scan/scan_shift_tb.sv)
+	$(call check_sim,scan-shift-slice,$(folder),scan_shift_tb,SCAN SHIFT PASS)
+
+# The top's chains 0 to 31 run through the slice netlists
+scan-shift-top: folder = $(CHECK_DIR)/scan-top
+scan-shift-top: $(CHECK_DIR)/cells.v
+	@echo "cse_top-$(REVISION): shifting every scan chain of $(TOP_CHECK_NETLIST) with the slice netlists"
+	@mkdir -p $(folder)
+	@python3 scripts/scan_chains.py --netlist $(TOP_CHECK_NETLIST) --report $(TOP_CHAINS) \
+	  --block-netlist $(SLICE_CHECK_NETLIST) --block-report $(SLICE_CHAINS) --out $(folder)/scan_chains.svh
+	$(call netlist_files,$(folder),+define+SCAN_TOP +incdir+$(folder),$(TOP_NETLISTS),tests/scan/scan_shift_tb.sv)
+	$(call check_sim,scan-shift-top,$(folder),scan_shift_tb,SCAN SHIFT PASS)
+
+# Cut chain 2 of the slice and expect the chains of the intact netlist
+scan-shift-bad: folder = $(CHECK_DIR)/scan-bad
+scan-shift-bad: $(CHECK_DIR)/cells.v
+	@echo "cse_slice-$(REVISION): shifting a netlist with chain 2 cut, which must fail"
+	@mkdir -p $(folder)
+	@python3 scripts/scan_chains.py --netlist $(SLICE_CHECK_NETLIST) --report $(SLICE_CHAINS) \
+	  --out $(folder)/scan_chains.svh > $(folder)/chains.log
+	@python3 tests/cases/scan_cut.py $(SLICE_CHECK_NETLIST) $(SLICE_CHAINS) 2 $(folder)/cse_slice.v
+	$(call netlist_files,$(folder),+incdir+$(folder),$(folder)/cse_slice.v,tests/scan/scan_shift_tb.sv)
+	$(call check_sim_bad,scan-shift-bad,$(folder),scan_shift_tb,SCAN SHIFT PASS,^FAIL chain 2:)
+	@! grep -E '^FAIL chain [013]:' $(folder)/sim.log || { echo "scan-shift-bad: an intact chain failed"; exit 1; }
+
+reset-x: reset-x-rtl reset-x-slice reset-x-chip
+
+reset-x-rtl: folder = $(CHECK_DIR)/reset-rtl
+reset-x-rtl:
+	@echo "cse_top-$(REVISION): four-state reset of the RTL"
+	@mkdir -p $(folder)
+	@{ $(RTL_CHECK_FILES); echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
+	$(call check_sim,reset-x-rtl,$(folder),reset_x_tb,RESET X PASS)
+
+reset-x-slice: folder = $(CHECK_DIR)/reset-slice
+reset-x-slice: $(CHECK_DIR)/cells.v
+	@echo "cse_slice-$(REVISION): four-state reset of $(SLICE_CHECK_NETLIST)"
+	$(call netlist_files,$(folder),+define+RESET_SLICE,$(SLICE_CHECK_NETLIST),tests/reset/reset_x_tb.sv)
+	$(call check_sim,reset-x-slice,$(folder),reset_x_tb,RESET X PASS)
+
+reset-x-chip: folder = $(CHECK_DIR)/reset-chip
+reset-x-chip: $(CHECK_DIR)/cells.v
+	@echo "cse_top-$(REVISION): four-state reset of $(TOP_CHECK_NETLIST) with the slice netlists"
+	$(call netlist_files,$(folder),,$(TOP_NETLISTS),tests/reset/reset_x_tb.sv)
+	$(call check_sim,reset-x-chip,$(folder),reset_x_tb,RESET X PASS)
+
+# Remove the reset of the staging drain_valid in a copy of the RTL
+reset-x-bad: folder = $(CHECK_DIR)/reset-bad
+reset-x-bad:
+	@echo "cse_top-$(REVISION): four-state reset of RTL without one reset, which must fail"
+	@mkdir -p $(folder)
+	@python3 tests/cases/reset_x_bad.py rtl $(folder)/rtl
+	@{ $(RTL_CHECK_FILES) | sed 's#^rtl/#$(folder)/rtl/#'; echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
+	$(call check_sim_bad,reset-x-bad,$(folder),reset_x_tb,RESET X PASS,^FAIL u_slice0.drain_valid:)
