@@ -46,7 +46,7 @@ check-floorplan: slice-check check-floorplan-bad
 # Continuous integration
 # Bench and mutants on both levels, the bench in the four-state simulator with the RTL's assertions, then the
 # slice's synthesis and placement, its equivalence with the RTL, the early sign-off of both levels, and the checks
-# of floorplan and flow on good and bad inputs.
+# of floorplan, flow, cells, scan shift and reset on good and bad inputs.
 ci:
 	$(SIGNOFF) run signoff/cse_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cse_slice-base.ci
 	$(SIGNOFF) run signoff/cse_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cse_top-base.ci
@@ -55,6 +55,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv-placed
 	$(MAKE) check-floorplan check-flow-bad
+	$(MAKE) check-cells-slice check-cells-bad scan-shift-slice scan-shift-bad reset-x-rtl reset-x-slice reset-x-bad
 
 # Run every bench run in the four-state simulator, with the RTL's assertions on
 SIM_DIR = build/sim-$(REVISION)
