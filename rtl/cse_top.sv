@@ -539,7 +539,16 @@ module cse_top #(
 
 `ifndef SYNTHESIS
   // Check that snap_start reaches every slice together, three edges after the accepting edge
+  // The check waits for the first reset, because the broadcast registers start from any state.
   logic [3:0] snapshot_history_q;
+  logic       reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (logic_rst_q)
+      reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (logic_rst_q) begin
@@ -551,7 +560,7 @@ module cse_top #(
   end
 
   always @(posedge clk) begin
-    if (!logic_rst_q) begin
+    if (reset_seen && !logic_rst_q) begin
       snap_start_together : assert (slice_snap_start == '0 || slice_snap_start == '1)
         else $error("cse_top: snap_start differs between slices (%b)", slice_snap_start);
       snap_start_on_time : assert (slice_snap_start[0] == snapshot_history_q[3])
