@@ -52,6 +52,24 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
 
+# Clock tree
+set cts_wire_layer M5
+set cts_max_skew 25
+set cts_max_slew 50
+set cts_root_gates {u_zone_gate.u_icg u_pipe_gate.u_icg}
+set cts_root_gate_depth 2
+set cts_setup_margin 10
+set cts_hold_margin 10
+set cts_hold_buffer_percent 20
+
+# Routing
+set route_layer_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 5
+set route_setup_limit 25
+set route_pin_column_blockage 0.12
+set route_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Reports
 set report_path_count 20
 set report_picture_resolution 0.2

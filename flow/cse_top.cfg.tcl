@@ -50,6 +50,27 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
 
+# Clock tree
+set cts_wire_layer M5
+set cts_max_skew 25
+set cts_max_slew 50
+set cts_root_gates {}
+set cts_root_gate_depth 2
+set cts_setup_margin 10
+set cts_hold_margin 5
+# Let hold repair add up to 40% more cells. Under the top's tree of about 600 ps, scan links and port paths took
+# more hold buffers than the default 20% allows.
+set cts_hold_buffer_percent 40
+
+# Routing
+# Hold back 10% of each layer, not 25%. With 25% the global routes overflowed 12,700 tracks in the spine, whose only
+# horizontal layers are M2, M4 and M6, and the detoured clock nets misled the repairs there.
+set route_layer_adjustment 0.10
+set route_setup_margin 5
+set route_hold_margin 5
+set route_setup_limit 25
+set route_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Reports
 set report_path_count 20
 set report_picture_resolution 0.25

@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # List stages, inputs and settings
-FLOW_STAGES := floorplan taps grid scan_swap global_place scan_stitch place
+FLOW_STAGES := floorplan taps grid scan_swap global_place scan_stitch place cts route
 input_floorplan := netlist
 input_taps := floorplan
 input_grid := taps
@@ -27,6 +27,10 @@ settings_scan_swap := scan
 settings_global_place := place
 settings_scan_stitch := scan
 settings_place := repair
+input_cts := place
+input_route := cts
+settings_cts := cts|repair|report|scan
+settings_route := route|cts|repair|report|scan
 
 run_dir = $(RUN_ROOT)/$(1)-$(REVISION)
 NETLIST_cse_slice ?= $(call run_dir,cse_slice)/synth/synth.v
@@ -117,7 +121,53 @@ $(call run_dir,cse_slice)/bad.odb: $(call run_dir,cse_slice)/place.odb tests/cas
 	@$(call stage_env,cse_slice) $(call pnr_run,tests/cases/floorplan_bad.tcl,$(call run_dir,cse_slice)/logs/bad.log) \
 	  > /dev/null 2>&1 || { tail -n 20 $(call run_dir,cse_slice)/logs/bad.log; exit 1; }
 
+# Stream the layout
+PYTHON_EXE ?= python3
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_VTS := L R SL
+KIT_MACROS := fakeregfile_128x64 fakeram_256x128 fakeram7_64x256
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_cse_slice := $(KIT_LEFS)
+LEFS_cse_top := $(KIT_LEFS) $(SLICE_ABSTRACT)/cse_slice.lef
+GDS_cse_slice := $(KIT_GDS)
+GDS_cse_top := $(KIT_GDS) $(call run_dir,cse_slice)/final.gds
+
+# The kit ships no layout for the fake memories, so their cells stay empty.
+define gds_rules
+$(call run_dir,$(1))/final.def: $(call run_dir,$(1))/route.odb
+	@test -f $$@
+
+$(call run_dir,$(1))/final.gds: $(call run_dir,$(1))/final.def flow/gds.py $(GDS_$(1))
+	@echo "$(1)-$(REVISION) gds: running"
+	@$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(LEFS_$(1)) \
+	  --gds $(GDS_$(1)) --allow-empty 'fake.*' --out $$@ > $(call run_dir,$(1))/logs/gds.log 2>&1 || \
+	  { tail -n 20 $(call run_dir,$(1))/logs/gds.log; exit 1; }
+	@grep '^gds:' $(call run_dir,$(1))/logs/gds.log
+endef
+
+$(eval $(call gds_rules,cse_slice))
+$(eval $(call gds_rules,cse_top))
+
 # Name the targets
+.PHONY: slice-cts slice-route slice-gds top-cts top-route top-gds
+slice-cts: $(call run_dir,cse_slice)/cts.odb
+	@cat $(call run_dir,cse_slice)/reports/cts_summary.txt
+
+slice-route: $(call run_dir,cse_slice)/route.odb
+	@cat $(call run_dir,cse_slice)/reports/route_summary.txt
+
+slice-gds: $(call run_dir,cse_slice)/final.gds
+
+top-cts: $(call run_dir,cse_top)/cts.odb
+	@cat $(call run_dir,cse_top)/reports/cts_summary.txt
+
+top-route: $(call run_dir,cse_top)/route.odb
+	@cat $(call run_dir,cse_top)/reports/route_summary.txt
+
+top-gds: $(call run_dir,cse_top)/final.gds
+
 .PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures \
   check-floorplan-bad check-flow-bad FORCE
 FORCE:
