@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_export",
       "+test=reset_core +seed=2",
-      "+test=reset_export +seed=3"
+      "+test=reset_export +seed=3",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -84,7 +84,8 @@ status on ``cfg_out``. From the acceptance of the command word to the cycle in w
 done status, at most 1,040 cycles pass while staging has room and ``cfg_out_ready`` is high. This count is the figure
 ``snapshot_cycles``. The scan waits whenever a slice's staging could not take the records already in flight; the done
 status is then later by the time waited. A slice's staging holds at least 112 records (seven full frames) in either
-revision before its scan waits, so with the export stream stopped a slice takes at least 112 scan slots. Records leave staging for the export stream while the scan goes on and after
+revision, so with the export stream stopped a slice takes at least 112 scan slots before its scan stops. Every slice
+takes exactly 256 scan slots for each snapshot before the done status is sent. Records leave staging for the export stream while the scan goes on and after
 it.
 
 Snapshots are numbered from 0 after each core reset, in the order of their acceptance. The top is *busy* from the

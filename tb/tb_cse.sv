@@ -250,6 +250,7 @@ module tb_cse;
   longint offered_scan [SLICES];
   longint accepted_scan [SLICES];
   longint ready_low_cycles [SLICES];
+  longint slots_at_accept [SLICES];
   int first_bubble [SLICES];
   bit [40:0] script [SLICES][$];
   bit script_armed = 1'b0;
@@ -293,6 +294,7 @@ module tb_cse;
       offered_scan[s] = 0;
       accepted_scan[s] = 0;
       ready_low_cycles[s] = 0;
+      slots_at_accept[s] = 0;
       first_bubble[s] = -1;
       skip_allowed[s] = 1'b0;
     end
@@ -440,8 +442,10 @@ module tb_cse;
       done_shown = 1'b0;
       snapshot_cycles = -1;
       snapshots_started++;
-      foreach (first_bubble[s])
+      foreach (first_bubble[s]) begin
         first_bubble[s] = -1;
+        slots_at_accept[s] = ready_low_cycles[s];
+      end
       script_go = script_armed;
       script_armed = 1'b0;
       note($sformatf("snapshot %0d accepted", model.last_snapshot()));
@@ -557,6 +561,12 @@ module tb_cse;
       snapshot_cycles = int'(core_edge - 1 - snapshot_accept_edge);
       if (snapshot_cycles > max_snapshot_cycles)
         max_snapshot_cycles = snapshot_cycles;
+
+      // Check that every slice has scanned every counter
+      for (int s = 0; s < SLICES; s++)
+        if (ready_low_cycles[s] - slots_at_accept[s] != COUNTERS)
+          fail($sformatf("done status after %0d scan slots of slice %0d, expected %0d", ready_low_cycles[s] -
+                         slots_at_accept[s], s, COUNTERS));
     end
 
     // Take command words
@@ -884,7 +894,7 @@ module tb_cse;
     endcase
   endtask
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -1664,6 +1674,49 @@ module tb_cse;
     wait_done(60000);
     wait_export(60000.0);
     check_scan_share();
+
+    // Load one slice at a time with the stream stopped
+    // The other slices finish their scans during the stop, and the done status must wait for the loaded one. Each
+    // loaded slice exports every counter, so no delta is left pending once all eight have had their turn.
+    note("one slice loaded at a time, stream stopped");
+    stop_updates();
+    write_threshold(0, 1'b1, 0, 1'b0, '1);
+    write_threshold(0, 1'b1, 0, 1'b1, '1);
+    for (int s = 0; s < SLICES; s++) begin
+      write_threshold(s, 1'b0, 0, 1'b0, 64'd0);
+      wait_commands();
+      exp_ready_mode = READY_LOW;
+      start_snapshot();
+      wait_core(1200);
+      exp_ready_mode = READY_HIGH;
+      wait_done(60000);
+      wait_export(60000.0);
+      write_threshold(s, 1'b0, 0, 1'b0, '1);
+    end
+
+    // Hold the last beat of a one-record frame at the port of slice 4, behind the frames of slice 0
+    note("slice 4 holds the last beat of a frame with the stream stopped");
+    write_threshold(0, 1'b1, 0, 1'b0, 64'd1);
+    write_threshold(0, 1'b1, 0, 1'b1, 64'd1);
+    wait_commands();
+    exp_ready_mode = READY_LOW;
+    for (int i = 0; i < 96; i++)
+      sources[0].add(8'(i), 24'd1, 8'd1);
+    sources[4].add(8'd0, 24'd1, 8'd1);
+    wait_sources();
+    take_snapshot();
+
+    // Stage seven full frames and two records of slice 4, the last two closing the scan
+    // Slice 4 cannot start its next frame while that beat waits, so no row is read before staging is full.
+    note("slice 4 fills its staging with seven frames and two records");
+    for (int i = 142; i < COUNTERS; i++)
+      sources[4].add(8'(i), 24'd1, 8'd1);
+    wait_sources();
+    start_snapshot();
+    wait_core(1700);
+    exp_ready_mode = READY_HIGH;
+    wait_done(60000);
+    wait_export(60000.0);
     finish_run();
   endtask
 
@@ -1691,6 +1744,97 @@ module tb_cse;
       wait_export();
     end
     check_scan_share();
+    finish_run();
+  endtask
+
+  function automatic bit [3:0] class_pattern(int index);
+    return 4'(index >> 4) ^ 4'(index);
+  endfunction
+
+  function automatic u64 threshold_pattern(int slice, int class_id, bit kind);
+    u64 value;
+    value = rng.next();
+    value[63:56] = {4'hC, 4'(slice)};
+    value[31:20] = {4'(slice), 4'(class_id), 3'b0, kind};
+    return value;
+  endfunction
+
+  // Give every slice two passing counters, the second one counter 255
+  // The frame then closes on a record that spills into a second row, whose write keeps the drain from reading.
+  task automatic add_two_records();
+    for (int s = 0; s < SLICES; s++) begin
+      sources[s].add(8'(3 * s + 1), 24'(100 + s), 8'd1);
+      sources[s].add(8'd255, 24'(200 + s), 8'd2);
+    end
+  endtask
+
+  task automatic read_all_thresholds();
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < THRESHOLD_CLASSES; c++)
+        for (int kind = 0; kind < 2; kind++)
+          send(command_word(OP_READ_THRESHOLD, s, 1'b0, c, 1'(kind)));
+    wait_commands(100000);
+  endtask
+
+  task automatic test_registers();
+    int picked;
+    add_two_records();
+    power_up();
+    note("first snapshot after power-up, two records a slice");
+    take_snapshot();
+    wait_export();
+
+    // Write and read back every threshold
+    // Each is read twice, because a read that disturbs a register shows only on the next read.
+    note("every threshold written, then read back twice");
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < THRESHOLD_CLASSES; c++)
+        for (int kind = 0; kind < 2; kind++)
+          write_threshold(s, 1'b0, c, 1'(kind), threshold_pattern(s, c, 1'(kind)));
+    wait_commands(100000);
+    repeat (2)
+      read_all_thresholds();
+
+    // Write the class of every counter in index order
+    // A write that also lands in an earlier entry leaves it holding a later counter's class.
+    note("class of every counter written");
+    for (int i = 0; i < COUNTERS; i++)
+      write_class(0, 1'b1, i, class_pattern(i));
+    wait_commands(100000);
+    picked = rng.below(SLICES);
+    note($sformatf("class map of slice %0d read back", picked));
+    for (int i = 0; i < COUNTERS; i++)
+      send(command_word(OP_READ_CLASS, picked, 1'b0, 0, 1'b0, i));
+    wait_commands(100000);
+
+    // Export every counter, each record carrying its class
+    note("every counter exported with its class");
+    for (int c = 0; c < THRESHOLD_CLASSES; c++)
+      write_threshold(0, 1'b1, c, 1'b0, 64'd0);
+    wait_commands();
+    take_snapshot();
+    wait_export();
+
+    // Leave write data in every slice, then reset for one edge
+    // Only a reset of one edge finds the last write data still held in the slices.
+    write_class(0, 1'b1, 77, 11);
+    wait_commands();
+    core_reset(1, command_word(OP_READ_STATUS));
+    note("first snapshot after the one-edge reset, two records a slice");
+    add_two_records();
+    wait_sources();
+    take_snapshot();
+    wait_export();
+
+    // Check the class map and thresholds after the reset
+    note("class map and thresholds after the reset");
+    write_threshold(0, 1'b1, 0, 1'b0, 64'd0);
+    wait_commands();
+    take_snapshot();
+    wait_export();
+    write_threshold(0, 1'b1, 0, 1'b0, 64'd1);
+    wait_commands();
+    read_all_thresholds();
     finish_run();
   endtask
 
@@ -1787,6 +1931,7 @@ module tb_cse;
       "config": test_config();
       "backpressure": test_backpressure();
       "merge": test_merge();
+      "registers": test_registers();
       default: begin
         $fatal(1, "BENCH FAIL: unknown test %s", test_name);
       end
