@@ -12,7 +12,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .DEFAULT_GOAL := place
 
-.PHONY: place synth bench bench-slice bench-top early ci equiv-placed check-floorplan sim sim-bad
+.PHONY: place synth bench bench-slice bench-top early ci equiv-placed check-floorplan sim sim-bad signoff
 
 # Synthesize and place both levels
 synth: synth-slice synth-top
@@ -42,6 +42,17 @@ early: slice-place
 	  --out $(SIGNOFF_OUT)/cse_top-$(REVISION).early
 
 check-floorplan: slice-check check-floorplan-bad
+
+# Sign off both levels from a clean checkout
+# The slice is signed off first, since the top's check of its levels needs the slice's passing run. The project's
+# own checks then run on the final databases.
+SIGNOFF_RECORD ?=
+
+signoff: synth-slice slice-gds slice-abstract
+	$(SIGNOFF) run signoff/cse_slice.toml -D revision=$(REVISION) $(SIGNOFF_RECORD)
+	$(MAKE) synth-top top-gds
+	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) $(SIGNOFF_RECORD)
+	$(MAKE) checks CHECK_STAGE=final
 
 # Continuous integration
 # Bench and mutants on both levels, the bench in the four-state simulator with the RTL's assertions, then the
