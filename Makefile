@@ -5,6 +5,13 @@ export REVISION
 
 include tools/tools.mk
 include flow/flow.mk
+
+# Reach the netlists that synthesis writes under the names the flow uses
+$(call run_dir,cse_slice)/synth/synth.v: $(SLICE_DIR)/synth/synth.v
+	@:
+
+$(call run_dir,cse_top)/synth/synth.v: $(TOP_DIR)/synth/synth.v
+	@:
 include model/model.mk
 
 SIGNOFF ?= signoff
