@@ -153,9 +153,12 @@ check-cells-bad:
 	  echo "check-cells-bad: the check failed as it must"
 
 # Write the kit's cell models under every Vt name of the netlists
-$(CHECK_DIR)/cells.v: scripts/cell_models.py $(TOP_NETLISTS)
+# The top's netlist joins the list once the top is placed, so the slice's checks run without it.
+CELL_NETLISTS = $(SLICE_CHECK_NETLIST) $(wildcard $(TOP_CHECK_NETLIST))
+
+$(CHECK_DIR)/cells.v: scripts/cell_models.py $(CELL_NETLISTS)
 	@mkdir -p $(@D)
-	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --out $@ $(TOP_NETLISTS)
+	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --out $@ $(CELL_NETLISTS)
 
 # Write a netlist file list
 # Timing checks are off, because none of these checks needs delays.

@@ -29,8 +29,9 @@ R5    minor    Last-exported was written for dropped deltas,    Written only whe
                so a slowly growing counter was never exported                                                threshold for several snapshots, then is
                                                                                                              exported with the sum)
 R6    serious  Gates closed during reset and the sweep, so the  Every gate enabled during reset and the      ``reset_core`` in the four-state simulator;
-               zone stayed unknown and shift would stop         sweep, test enable from ``scan_en``          the scan shift run of the routed netlists is
-                                                                                                             not built yet
+               zone stayed unknown and shift would stop         sweep, test enable from ``scan_en``          ``make reset-x`` (no control output unknown
+                                                                                                             after reset); ``make scan-shift`` through
+                                                                                                             every chain with ``scan_en`` high
 R7    serious  A registered reset tree left ``updK_ready``      Ready and valid flops cleared first, the     ``reset_core`` and ``reset_export`` hold
                high for 4 edges after ``rst_n`` fell            logic one cycle later, a bounded latency     valid across the reset and fail on a
                                                                                                              transfer at the 7th edge or later
@@ -41,7 +42,8 @@ R9    serious  A second SNAPSHOT during a scan froze the        Busy flag from a
                slices again                                     status; BUSY response, nothing broadcast     export); ``messages_two`` and
                                                                                                              ``messages_three`` models
 R10   minor    About 3 cycles of uncounted slack in the         Every stage counted in the plan; slots from  ``workload`` prints ``snapshot_cycles`` (1,037
-               1,040-cycle path                                 the freeze; packer write before the drain    in ``base`` and ``varlen``)
+               1,040-cycle path                                 the freeze; packer write before the drain    in ``base`` and ``varlen``); every run checks
+                                                                                                             256 scan slots a slice before the done status
 ===== ======== ================================================ ============================================ ================================================
 
 Second review
@@ -62,5 +64,6 @@ S3    serious  Asynchronously asserted resets switched ready    Reset inputs syn
                neighbours and could glitch clock-gate enables   first, the logic one cycle later             ready now come from flops only
 S4    serious  A slice holding the merge for a frame whose      At most 16 records a frame; a slice offers   ``merge`` (slice 0 passes counter 0 only,
                scan was still running stalled the others, so    a frame only when all of it is in staging,   slice 1 all 256, snapshot within 1,040
-               the snapshot took about 1,600 cycles             and closes a short frame at the scan's end   cycles)
+               the snapshot took about 1,600 cycles             and closes a short frame at the scan's end   cycles); ``backpressure`` (seven full frames
+                                                                                                             and a split record behind a held frame)
 ===== ======== ================================================ ============================================ ================================================

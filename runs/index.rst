@@ -22,9 +22,22 @@ cse_slice-varlen, 16 classes,     placement    +51.2      0         -9.2      no
 156.816 x 88 um (54.0%)
 cse_top-base, 667.456 x 206 um,   placement    +75.8      0         +22.1     not run    not run      4,183     `top-place.rst`_
 against the placed slice's views
+cse_slice-base                    clock tree   +33.9      0         +10.0     not run    not run      4,051     `slice-route.rst`_
+cse_slice-base                    global route +16.8      0         +6.0      none over  not run                `slice-route.rst`_
+                                                                              capacity
+cse_slice-base                    routed       +31.8      0         +8.9      none       0            4,116     `slice-route.rst`_
+cse_slice-base, first sign-off    sign-off     +66.1      0         +7.9      none       0            4,036     `slice-route.rst`_
+(electrical, gatesim, mutants
+failed)
+cse_slice-base, second sign-off   sign-off     +41.4      0         +8.7      none       0            4,049     `slice-route.rst`_
+(record missing)
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
-The hold figures are before the clock tree and its hold repair, which come with routing.
+Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
+as the sign-off command measured them on the extracted layout, and DRC as its deck counted it.
 
 .. _slice-size.rst: slice-size.rst
 .. _top-place.rst: top-place.rst
+.. _slice-route.rst: slice-route.rst
+
+The mutant runs and the tests they led to are recorded in mutants.rst.
