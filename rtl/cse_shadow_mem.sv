@@ -22,8 +22,21 @@ module cse_shadow_mem (
     .read_data  ({read_bytes, read_packets})
   );
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset, because gate-level runs start every register from any value
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // The slot schedule keeps copies out of the scanner's read cycle, so the single port never sees two requests.
-  shadow_one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(copy_write && scan_read))
+  shadow_one_access : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+                                       !(copy_write && scan_read))
     else $error("shadow copy and scan read in one cycle");
+`endif
 
 endmodule

@@ -271,10 +271,20 @@ module cse_slice (
 
   assign update_write = ~live_sweep_busy & (|live_write_enable);
 
+  // Hold the checks until the first reset, because gate-level runs start every register from any value
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // Hold the check until the reset is known, because the reset tree powers up unknown
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst !== 1'b0) begin
+    if (!reset_seen || rst !== 1'b0) begin
       accepted_count <= 0;
       written_count <= 0;
     end else begin

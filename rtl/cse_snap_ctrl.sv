@@ -63,10 +63,23 @@ module cse_snap_ctrl (
       snapshot_active <= 1'b0;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset, because gate-level runs start every register from any value
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // Check the command and slot rules
-  second_snapshot : assert property (@(posedge clk) disable iff (rst !== 1'b0) snap_start |-> !snapshot_active)
+  second_snapshot : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) snap_start |-> !snapshot_active)
     else $error("snap_start during a snapshot");
-  bubble_holds_port : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lookup_update && lookup_scan))
+  bubble_holds_port : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+                                       !(lookup_update && lookup_scan))
     else $error("update and scan in one read stage");
+`endif
 
 endmodule

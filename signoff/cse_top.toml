@@ -80,16 +80,33 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_export_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are scan flops whose scan multiplexer takes the chain; the reset is static while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "rst_export_n"]
 modes = ["func"]
 reason = "both reset inputs are asynchronous and are synchronized to their own clock for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_export_fifo.ack_q", "u_export_fifo.alarm_q", "u_export_fifo.flush_request_q", "u_export_fifo.read_gray_q", "u_export_fifo.write_gray_q"]
+reason = "the export FIFO's Gray pointers change one bit at a time, and its flush request, acknowledge and alarm are levels held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_sync.sync_q", "u_export_reset_sync.u_sync.sync_q"]
+reason = "each domain's synchronized reset reaches the other domain only through the export FIFO's own two-stage synchronizer, which starts the flush"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_export_fifo.g_entry[*].word_q"]
+to = ["u_export_port.exp_data", "u_export_port.exp_first", "u_export_port.exp_last"]
+reason = "a FIFO entry is read only after the synchronized write pointer has passed it, and it is not written again until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are captured only while scan_en is high, which the functional mode holds low"
 
 [[inserted]]
 hold = { scan_en = 0 }
