@@ -1,4 +1,4 @@
-# Slice abstract for the top
+# Slice views for the top
 
 source flow/common.tcl
 
@@ -9,7 +9,15 @@ set abstract_dir $run_dir/abstract
 file mkdir $abstract_dir
 
 read_timing_views $corner
-read_db $run_dir/place.odb
+read_db $run_dir/final.odb
+puts "stage input: $run_dir/final.odb"
+
+# Write the outline from the routed slice
+# Extraction drops the patches that the router added, so the LEF is written first.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/cse_slice.lef
+  report_step "wrote $abstract_dir/cse_slice.lef"
+}
 
 # Drop set_driving_cell from the constraints
 # The model would otherwise add the port driver's delay to every arc.
@@ -24,14 +32,17 @@ foreach line [split $text \n] {
   }
 }
 close $out
-read_sdc $views_sdc
-set_wire_values
-estimate_parasitics -placement
 
-# Write the views
+# Time the built tree on extracted wires
+# The views then carry the slice's own insertion delay, which the top's tree balances against.
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_step [format "%s corner: setup wns %.1f ps, hold wns %.1f ps" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Write the timing view
 write_timing_model -library_name cse_slice_$corner $abstract_dir/cse_slice.$corner.lib
 report_step "wrote $abstract_dir/cse_slice.$corner.lib"
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/cse_slice.lef
-  report_step "wrote $abstract_dir/cse_slice.lef"
-}

@@ -58,6 +58,30 @@ proc read_timing_views {corner} {
   }
 }
 
+# Read the slow and fast views into one session
+# Setup is repaired and timed at the slow corner and hold at the fast one.
+proc read_repair_corners {} {
+  global lib_dir vt_flavors macro_masters corner_tags corner_vt_names level
+  define_corners slow fast
+  foreach corner {slow fast} {
+    set tag [dict get $corner_tags $corner]
+    foreach vt $vt_flavors {
+      set name [dict get $corner_vt_names $vt]
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+    if {$level eq "cse_top"} {
+      read_liberty -corner $corner [slice_abstract_dir]/cse_slice.$corner.lib
+    }
+  }
+}
+
 proc slice_abstract_dir {} {
   global revision
   if {[info exists ::env(SLICE_ABSTRACT)]} {
@@ -163,6 +187,84 @@ proc check_supplies {} {
     error "[llength $open] of $checked supply pins are not on VDD or VSS"
   }
   report_step "$checked supply pins on VDD and VSS"
+}
+
+# Measure the tree at one corner
+# Each register's latency is taken midway between its early and late arrival. Clock gates and memories are left out.
+proc clock_spread {clock corner} {
+  set latencies {}
+  set slew 0.0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} continue
+    if {[llength [get_pins -quiet -of_objects $inst -filter "direction == output && is_clock == 1"]] > 0} continue
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      lappend latencies [expr {($early + $late) / 2}]
+    }
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  return [list [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies] $slew]
+}
+
+# Interpolate a table row at one point
+proc interpolate {index values point} {
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $point} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($point - $x0) / ($x1 - $x0)}]
+}
+
+# Read the slice's insertion delay from its view
+# It is the mean of the rising min and max clock tree paths at the clock pin's slew.
+proc slice_insertion {corner slew} {
+  set in [open [slice_abstract_dir]/cse_slice.$corner.lib]
+  set text [read $in]
+  close $in
+  set total 0.0
+  foreach type {min max} {
+    if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \[\{\]\\s*values\\(\"(\[^\"\]*)\"" \
+        $text -> template values]} {
+      error "the $corner view of the slice gives no $type insertion delay"
+    }
+    regexp "lu_table_template\\($template\\) \[\{\]\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> index
+    set total [expr {$total + [interpolate [split $index ,] [split $values ,] $slew]}]
+  }
+  return [expr {$total / 2}]
+}
+
+# Sum the clock trees
+# The slice's registers see the latency at its clock pin plus the insertion delay that its view gives, which is held
+# against the mean latency of the top's registers.
+proc clock_lines {} {
+  global level
+  set lines {}
+  foreach clock [all_clocks] {
+    foreach corner {slow fast} {
+      lassign [clock_spread $clock $corner] earliest mean latest slew
+      lappend lines [format "%s %s latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" [get_name $clock] $corner \
+        $earliest $latest $mean [expr {$latest - $earliest}]]
+      if {$corner eq "slow"} {
+        set slow_slew $slew
+      }
+      if {$level ne "cse_top" || [get_name $clock] ne "clk"} continue
+      set offsets {}
+      foreach inst [find_blocks cse_slice] {
+        set pin [get_pins [$inst getName]/clk]
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late
+        set insertion [slice_insertion $corner [get_property $pin slew_max]]
+        lappend offsets [expr {($early + $late) / 2 + $insertion - $mean}]
+      }
+      lappend lines [format "clk %s slice pin latency plus insertion, from the registers' mean: %.1f to %.1f ps" \
+        $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    lappend lines [format "%s clock pin slew up to %.1f ps (slow)" [get_name $clock] $slow_slew]
+  }
+  return $lines
 }
 
 proc save_stage {stage} {

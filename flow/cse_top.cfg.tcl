@@ -7,16 +7,21 @@ set design_clock_layers {M4 M7}
 set design_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
-set floorplan_die {0 0 667.456 206}
+# Make the spine 30 um, not 20. At 20 um the global routes asked about 1,000 tracks across the spine west of
+# x = 160, where the framer, CRC and export FIFO sit, against 875 left at a 10% reserve on M2, M4 and M6.
+set floorplan_die {0 0 667.456 216}
 set floorplan_core_margin {0 0}
 set floorplan_strip 5.0
-set floorplan_channel 10.0
+# Make the column pitch 164.16 um, 38 M5 strap pitches, so that the top's M5 straps meet every slice at the
+# same place and can be set between its update pins
+set floorplan_channel 7.344
 # Put slice origins on a 0.432 um grid, a whole number of sites and of M1, M3 and M5 pitches,
 # to keep the slice pins on the top's tracks
 set floorplan_block_grid 0.432
 set floorplan_pin_layers {M4 M5}
-set floorplan_west_pin_layers {M4 M6}
-set floorplan_west_pin_span 80.0
+# Keep the west pins off M6, where they met the M6 straps at the die edge
+set floorplan_west_pin_layers {M4}
+set floorplan_west_pin_span 60.0
 set floorplan_row_halo {0.54 0.27}
 
 # Taps and end caps
@@ -26,7 +31,9 @@ set taps_row_min_width 14.0
 
 # Power grid
 set grid_rail_width 0.018
-set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 0.30}
+# Set the M5 straps 0.43 um or more from the slices' update pins. In the strips a strap that meets a pin column
+# leaves the pin no way in.
+set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.836}
 set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 0.513}
 set grid_m7 {width 0.544 spacing 4.456 pitch 10.0 offset 2.0}
 set grid_m6_m7_cut_pitch {0.08 0.08}
@@ -67,7 +74,9 @@ set cts_hold_buffer_percent 40
 # horizontal layers are M2, M4 and M6, and the detoured clock nets misled the repairs there.
 set route_layer_adjustment 0.10
 set route_setup_margin 5
-set route_hold_margin 5
+# Repair hold to 10 ps, not 5. The update inputs into the slices read a few ps worse once extracted than on the global
+# routes.
+set route_hold_margin 10
 set route_setup_limit 25
 set route_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

@@ -3,25 +3,7 @@
 source flow/common.tcl
 
 # Read the slow and fast views
-# Setup is repaired at the slow corner and hold at the fast one, in one session.
-define_corners slow fast
-foreach corner {slow fast} {
-  set tag [dict get $corner_tags $corner]
-  foreach vt $vt_flavors {
-    set name [dict get $corner_vt_names $vt]
-    foreach group {AO OA SIMPLE} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $lib_dir/$master.lib
-  }
-  if {$level eq "cse_top"} {
-    read_liberty -corner $corner [slice_abstract_dir]/cse_slice.$corner.lib
-  }
-}
+read_repair_corners
 read_db $run_dir/place.odb
 read_constraints
 set_wire_values
@@ -106,39 +88,14 @@ estimate_parasitics -placement
 check_timed_endpoints
 check_supplies
 
-# Measure the tree at one corner
-# Each register's latency is taken midway between its early and late arrival. Clock gates and memories are left out.
-proc clock_spread {clock corner} {
-  set latencies {}
-  set slew 0.0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro]} continue
-    if {[llength [get_pins -quiet -of_objects $inst -filter "direction == output && is_clock == 1"]] > 0} continue
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-      lappend latencies [expr {($early + $late) / 2}]
-    }
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  return [list [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies] $slew]
-}
-
 # Write the summary
 set summary {}
 lappend summary [format "setup wns %.1f ps, tns %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 lappend summary [format "hold wns %.1f ps, tns %.1f ps (fast)" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-foreach clock [all_clocks] {
-  foreach corner {slow fast} {
-    lassign [clock_spread $clock $corner] earliest mean latest slew
-    lappend summary [format "%s %s latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" [get_name $clock] $corner \
-      $earliest $latest $mean [expr {$latest - $earliest}]]
-  }
-  lappend summary [format "%s clock pin slew up to %.1f ps (slow)" [get_name $clock] $slew]
-}
+lappend summary {*}[clock_lines]
+
 set buffers 0
 set hold_buffers 0
 foreach inst [[block] getInsts] {

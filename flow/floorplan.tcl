@@ -153,14 +153,15 @@ if {$level eq "cse_slice"} {
   set slice_width [width_of [lindex $slices 0]]
   set slice_height [height_of [lindex $slices 0]]
 
-  # Place both slice rows
+  # Center both slice rows across the die
   set pitch [expr {$slice_width + $floorplan_channel}]
+  set west_x [expr {$core_lx + ($core_ux - $core_lx - 3 * $pitch - $slice_width) / 2}]
   set north_y [expr {$core_uy - $floorplan_strip - $slice_height}]
   set south_y [expr {$core_ly + $floorplan_strip}]
   foreach inst $slices {
     regexp {(\d+)\D*$} [$inst getName] -> index
     set column [expr {$index % 4}]
-    set x [expr {$core_lx + $floorplan_strip + $column * $pitch}]
+    set x [expr {$west_x + $column * $pitch}]
     if {$index < 4} {
       place_block $inst $x $north_y R0 $floorplan_block_grid $row_height
     } else {

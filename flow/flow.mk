@@ -112,7 +112,7 @@ $(SLICE_ABSTRACT)/cse_slice.slow.lib: $(call run_dir,cse_slice)/stamps/abstract.
 
 $(SLICE_ABSTRACT)/cse_slice.lef: $(SLICE_ABSTRACT)/cse_slice.slow.lib
 
-$(call run_dir,cse_slice)/stamps/abstract.sum: $(call run_dir,cse_slice)/place.odb flow/abstract.tcl flow/common.tcl \
+$(call run_dir,cse_slice)/stamps/abstract.sum: $(call run_dir,cse_slice)/final.odb flow/abstract.tcl flow/common.tcl \
     flow/cse_slice.cfg.tcl $(SDC_cse_slice) FORCE
 	$(call write_stamp,cse_slice,abstract)
 
@@ -136,7 +136,7 @@ GDS_cse_top := $(KIT_GDS) $(call run_dir,cse_slice)/final.gds
 
 # The kit ships no layout for the fake memories, so their cells stay empty.
 define gds_rules
-$(call run_dir,$(1))/final.def: $(call run_dir,$(1))/route.odb
+$(call run_dir,$(1))/final.odb $(call run_dir,$(1))/final.def: $(call run_dir,$(1))/route.odb
 	@test -f $$@
 
 $(call run_dir,$(1))/final.gds: $(call run_dir,$(1))/final.def flow/gds.py $(GDS_$(1))

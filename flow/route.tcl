@@ -3,24 +3,7 @@
 source flow/common.tcl
 
 # Read the slow and fast views
-define_corners slow fast
-foreach corner {slow fast} {
-  set tag [dict get $corner_tags $corner]
-  foreach vt $vt_flavors {
-    set name [dict get $corner_vt_names $vt]
-    foreach group {AO OA SIMPLE} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $lib_dir/$master.lib
-  }
-  if {$level eq "cse_top"} {
-    read_liberty -corner $corner [slice_abstract_dir]/cse_slice.$corner.lib
-  }
-}
+read_repair_corners
 read_db $run_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -44,10 +27,15 @@ proc report_slack {label} {
 set summary {}
 
 # Sum the overflow in a congestion report
+# The router writes the report only where there is overflow, so a missing report counts as none. Each report is
+# removed before the run that writes it.
 proc report_overflow {label file} {
-  set in [open $file]
-  set text [read $in]
-  close $in
+  set text ""
+  if {[file exists $file]} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+  }
   set edges [regexp -all -line {^violation type} $text]
   set tracks 0
   foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] {
@@ -72,6 +60,7 @@ foreach inst [find_blocks fake*] {
 # Route globally
 set_routing_layers -signal [join $design_signal_layers -] -clock [join $design_clock_layers -]
 set_global_routing_layer_adjustment [join $design_signal_layers -] $route_layer_adjustment
+file delete $run_dir/reports/congestion.rpt $run_dir/reports/congestion_repaired.rpt
 global_route -congestion_report_file $run_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 lappend summary [report_overflow "global route" $run_dir/reports/congestion.rpt]
@@ -139,7 +128,13 @@ save_stage final
 
 # Time the extracted layout
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Read the constraints again on the extracted wires
+# The port budgets refer to the register nearest the mean clock arrival, which is chosen when they are read.
+read_constraints
+set_propagated_clock [all_clocks]
 lappend summary [report_slack "extracted"]
+lappend summary {*}[clock_lines]
 report_checks -path_delay max -corner slow -group_path_count $report_path_count -digits 1 \
   > $run_dir/reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $run_dir/reports/route_hold.rpt
