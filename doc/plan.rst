@@ -279,21 +279,26 @@ The die width is a whole number of 0.432 um steps, so that the slices sit on the
 Top
 ~~~
 
-The top is 667.456 x 206 um, an aspect of 3.2:1. Slices 0 to 3 form the north row from west to east and slices 4 to
+The top is 667.456 x 216 um, an aspect of 3.1:1. Slices 0 to 3 form the north row from west to east and slices 4 to
 7 the south row. The south copies are the north layout mirrored about the x axis (MX), so every slice's update port
 lies on its outer edge and its spine port on its inner edge.
 
-================================ ====================================================
+================================ ==========================================================================
 Dimension                        Derivation
-================================ ====================================================
-Width 667.456 um                 4 x 156.816 um slices, 3 x 10.064 um channels, 2 x 5 um strips
-Height 206 um                    2 x 88 um slices, 20 um spine, 2 x 5 um strips
-================================ ====================================================
+================================ ==========================================================================
+Width 667.456 um                 4 x 156.816 um slices, 3 x 7.344 um channels, 9.072 and 9.088 um at the
+                                 west and east ends
+Height 216 um                    2 x 88 um slices, a 30 um spine, 2 x 5 um strips for the update buffers
+Column pitch 164.16 um           38 pitches of the top's M5 straps, so that no strap lands on a slice's
+                                 update pin
+================================ ==========================================================================
 
-The channels are 10.064 um, a whole number of 0.432 um steps, within the limit of 12 um, and hold no cells. The spine
-holds the merge nodes under their columns and the configuration, framing, CRC and export FIFO at its west end.
-Configuration, export, clock, reset and scan pins lie on the west edge, and the update pins of slice K on the die edge
-directly outside it. Signals use M1 to M7 at the top and M1 to M6 in the slice.
+The spine was first planned at 20 um. Global routing of that floorplan asked for about 1,000 horizontal tracks west
+of x = 160 um, where the framer, CRC, export FIFO and the first merge nodes sit, and a 20 um spine offers about 875
+on M2, M4 and M6. At 30 um the top routes with no overflow. The channels are plain (no cells) and within the limit of
+12 um. Configuration, export, clock, reset and scan pins lie on the west edge on M4, clear of the M6 straps that run
+to the die edge, and the update pins of slice K on the die edge directly outside it. Signals use M1 to M7 at the top
+and M1 to M6 in the slice.
 
 Power grid and IR drop
 ----------------------
@@ -306,7 +311,8 @@ rail is shared as 1% inside the slice and 2% at the top, since the drops of the 
 Clock trees and skew
 --------------------
 
-The core domain's skew limit of 100 ps spans the hierarchy. It is shared as 30 ps within the slice's own tree, 30 ps
+The core domain's skew limit of 100 ps spans the hierarchy. The routed slice measures 15.5 ps of skew and about
+254 ps of insertion delay at the slow corner. It is shared as 30 ps within the slice's own tree, 30 ps
 among the top's own registers, and 20 ps for matching the top's latency to each slice's clock pin plus the slice's
 insertion delay against the top's registers, which leaves 20 ps for the difference between slice copies. The export
 domain lives in the top alone and gets the whole 80 ps.

@@ -31,6 +31,11 @@ cse_slice-base, first sign-off    sign-off     +66.1      0         +7.9      no
 failed)
 cse_slice-base, second sign-off   sign-off     +41.4      0         +8.7      none       0            4,049     `slice-route.rst`_
 (record missing)
+cse_top-base, 206 um high         routed       -27.5      -1,448    +5.7      870 tracks 88                     `top-route.rst`_
+cse_top-base, 216 um high         routed       +14.9      0         -0.2      none       0            \-        `top-route.rst`_
+cse_top-base, first sign-off      sign-off     not read   \-        -2.6      none       not read     \-        `top-route.rst`_
+(gatesim, slack, crossings
+failed)
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -39,5 +44,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _slice-size.rst: slice-size.rst
 .. _top-place.rst: top-place.rst
 .. _slice-route.rst: slice-route.rst
+.. _top-route.rst: top-route.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.
