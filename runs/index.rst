@@ -31,6 +31,8 @@ cse_slice-base, first sign-off    sign-off     +66.1      0         +7.9      no
 failed)
 cse_slice-base, second sign-off   sign-off     +41.4      0         +8.7      none       0            4,049     `slice-route.rst`_
 (record missing)
+cse_slice-base, clean checkouts   sign-off     +41.4      0         +8.7      none       0            4,049     `slice-route.rst`_
+of aa290ee and 7d07e3a: PASS
 cse_top-base, 206 um high         routed       -27.5      -1,448    +5.7      870 tracks 88                     `top-route.rst`_
 cse_top-base, 216 um high         routed       +14.9      0         -0.2      none       0            \-        `top-route.rst`_
 cse_top-base, first sign-off      sign-off     not read   \-        -2.6      none       not read     \-        `top-route.rst`_

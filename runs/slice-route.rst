@@ -55,5 +55,8 @@ needs the first recorded run:
    PASS  drc, lvs     drc_violations 0
    PASS  coverage     lines 100 %, branches 99.4 %
 
+Whole runs from clean checkouts of commits aa290ee (with ``--record``) and 7d07e3a then gave SIGNOFF PASS, the
+second with every figure within 2% of runs/signoff.csv.
+
 Power on the workload's full-load window is 61.8 mW, of which 58.0 mW are the macros' fixed figures. Not run in
 these passes: flat timing across the hierarchy and the idle-power comparison.
