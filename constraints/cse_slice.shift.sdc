@@ -36,7 +36,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Functional ports keep their functional budgets, so their hold checks stay as in functional mode.
 set update_inputs [get_ports {upd_valid upd_index[*] upd_bytes[*] upd_packets[*]}]
 set_input_delay {*}$outside -max 470 $update_inputs
-set_input_delay {*}$outside -min 0 $update_inputs
+# Keep 20 ps of hold inside the slice on the update inputs. The top's strip buffer drives them from its own
+# port, and at the fast corner the slice's registers see the clock up to 10.4 ps after the top's registers.
+set_input_delay {*}$outside -min -20 $update_inputs
 set_output_delay {*}$outside -max 420 [get_ports upd_ready]
 set_output_delay {*}$outside -min 0 [get_ports upd_ready]
 
