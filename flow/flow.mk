@@ -150,8 +150,21 @@ endef
 $(eval $(call gds_rules,cse_slice))
 $(eval $(call gds_rules,cse_top))
 
+# Write the final netlist and parasitics
+define extract_rules
+$(call run_dir,$(1))/final.v $(call run_dir,$(1))/final.spef &: $(call run_dir,$(1))/stamps/extract.sum
+	$$(call run_stage,$(1),extract,,extract)
+
+$(call run_dir,$(1))/stamps/extract.sum: $(call run_dir,$(1))/final.odb flow/extract.tcl flow/common.tcl \
+    flow/$(1).cfg.tcl $(VIEWS_$(1)) FORCE
+	$$(call write_stamp,$(1),route)
+endef
+
+$(eval $(call extract_rules,cse_slice))
+$(eval $(call extract_rules,cse_top))
+
 # Name the targets
-.PHONY: slice-cts slice-route slice-gds top-cts top-route top-gds
+.PHONY: slice-cts slice-route slice-gds slice-extract top-cts top-route top-gds top-extract
 slice-cts: $(call run_dir,cse_slice)/cts.odb
 	@cat $(call run_dir,cse_slice)/reports/cts_summary.txt
 
@@ -160,6 +173,8 @@ slice-route: $(call run_dir,cse_slice)/route.odb
 
 slice-gds: $(call run_dir,cse_slice)/final.gds
 
+slice-extract: $(call run_dir,cse_slice)/final.spef
+
 top-cts: $(call run_dir,cse_top)/cts.odb
 	@cat $(call run_dir,cse_top)/reports/cts_summary.txt
 
@@ -167,6 +182,8 @@ top-route: $(call run_dir,cse_top)/route.odb
 	@cat $(call run_dir,cse_top)/reports/route_summary.txt
 
 top-gds: $(call run_dir,cse_top)/final.gds
+
+top-extract: $(call run_dir,cse_top)/final.spef
 
 .PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures \
   check-floorplan-bad check-flow-bad FORCE
