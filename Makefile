@@ -62,12 +62,12 @@ signoff: synth-slice slice-gds slice-abstract
 	$(MAKE) checks CHECK_STAGE=final
 
 # Continuous integration
-# Bench and mutants on both levels, the bench in the four-state simulator with the RTL's assertions, then the
+# Bench, mutants and coverage on both levels, the bench in the four-state simulator with the RTL's assertions, then the
 # slice's synthesis and placement, its equivalence with the RTL, the early sign-off of both levels, and the checks
 # of floorplan, flow, cells, scan shift and reset on good and bad inputs.
 ci:
-	$(SIGNOFF) run signoff/cse_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cse_slice-base.ci
-	$(SIGNOFF) run signoff/cse_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cse_top-base.ci
+	$(SIGNOFF) run signoff/cse_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_slice-base.ci
+	$(SIGNOFF) run signoff/cse_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top-base.ci
 	$(MAKE) sim sim-bad
 	$(MAKE) synth-top
 	$(MAKE) early
