@@ -59,7 +59,8 @@ signoff: synth-slice slice-gds slice-abstract
 	$(SIGNOFF) run signoff/cse_slice.toml -D revision=$(REVISION) $(SIGNOFF_RECORD)
 	$(MAKE) synth-top top-gds
 	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) $(SIGNOFF_RECORD)
-	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) slice-extract top-extract
+	$(MAKE) checks flat-timing flat-timing-bad CHECK_STAGE=final
 
 # Continuous integration
 # Bench, mutants and coverage on both levels, the bench in the four-state simulator with the RTL's assertions, then the
@@ -253,3 +254,6 @@ reset-x-bad:
 	@python3 tests/cases/reset_x_bad.py rtl $(folder)/rtl
 	@{ $(RTL_CHECK_FILES) | sed 's#^rtl/#$(folder)/rtl/#'; echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
 	$(call check_sim_bad,reset-x-bad,$(folder),reset_x_tb,RESET X PASS,^FAIL u_slice0.drain_valid:)
+
+# Flat timing through the hierarchy
+include scripts/flat.mk
