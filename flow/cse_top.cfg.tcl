@@ -35,7 +35,9 @@ set grid_rail_width 0.018
 # leaves the pin no way in.
 set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.836}
 set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 0.513}
-set grid_m7 {width 0.544 spacing 4.456 pitch 10.0 offset 2.0}
+# Set the M7 straps of each supply 5 um apart, not 10. The top's drop is read with each slice's current entering its
+# M6 pins, and at a 10 um pitch the walk along those pins to the nearest M7 strap took 2.19% of the supply.
+set grid_m7 {width 0.544 spacing 1.956 pitch 5.0 offset 2.0}
 set grid_m6_m7_cut_pitch {0.08 0.08}
 set grid_pin_layers {M7}
 
