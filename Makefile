@@ -60,7 +60,7 @@ signoff: synth-slice slice-gds slice-abstract
 	$(MAKE) synth-top top-gds
 	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) $(SIGNOFF_RECORD)
 	$(MAKE) slice-extract top-extract
-	$(MAKE) checks flat-timing flat-timing-bad CHECK_STAGE=final
+	$(MAKE) checks flat-timing flat-timing-bad idle-power idle-power-bad CHECK_STAGE=final
 
 # Continuous integration
 # Bench, mutants and coverage on both levels, the bench in the four-state simulator with the RTL's assertions, then the
@@ -257,3 +257,6 @@ reset-x-bad:
 
 # Flat timing through the hierarchy
 include scripts/flat.mk
+
+# Idle against full-load power
+include scripts/power.mk
