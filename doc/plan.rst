@@ -303,19 +303,38 @@ and M1 to M6 in the slice.
 Power grid and IR drop
 ----------------------
 
-The slice grid runs from M1 to M6 and ends in M6 supply pins. The top's M7 straps run over the slices and join those
-pins. The chip grid is modelled by feed points on the M7 straps at a 20 um pitch. The static IR-drop limit of 3% per
+The slice grid runs from M1 to M6 and ends in M6 supply pins. The top's M7 straps, 0.544 um wide with each supply's
+straps 5 um apart, run over the slices and join those pins. The M7 straps are the top's supply pins, so the chip grid
+is modelled as feeding each of them along its length. Each slice's current enters the top at its M6 pins and walks
+along them to the nearest M7 strap. At a 10 um strap pitch that walk alone took 2.19% of the supply, and at 5 um it
+takes 1.14%. The static IR-drop limit of 3% per
 rail is shared as 1% inside the slice and 2% at the top, since the drops of the two levels add. SRAM power is taken as
 6 mW for each 256x128 and 64x256 macro and 3 mW for each 128x64, which is 30 mW a slice.
 
 Clock trees and skew
 --------------------
 
-The core domain's skew limit of 100 ps spans the hierarchy. The routed slice measures 15.5 ps of skew and about
-254 ps of insertion delay at the slow corner. It is shared as 30 ps within the slice's own tree, 30 ps
-among the top's own registers, and 20 ps for matching the top's latency to each slice's clock pin plus the slice's
-insertion delay against the top's registers, which leaves 20 ps for the difference between slice copies. The export
-domain lives in the top alone and gets the whole 80 ps.
+The core domain's skew limit of 100 ps spans the hierarchy, so it is judged on the flat design: the top's routed
+netlist with eight copies of the routed slice and their parasitics (``make flat-timing``). The skew is the spread of
+clock arrival over every register of the domain, each taken midway between its early and late arrival. Clock gates
+sit early in the tree by design and are left out, and memory clock pins are listed on their own.
+
+The limit was first shared as 30 ps within the slice's own tree, 30 ps among the top's own registers, 20 ps for
+matching the top's latency to each slice's clock pin plus the slice's insertion delay, and 20 ps between slice copies.
+The routed design spends it differently:
+
+=========================================== ============ ============ ============
+Part                                        First share  SS           FF
+=========================================== ============ ============ ============
+Slice's own registers                       30 ps        15.2 ps      12.8 ps
+Top's own registers                         30 ps        28.0 ps      22.6 ps
+Slice clock pin plus insertion, from the    20 ps        -8.4 to      -23.2 to
+top registers' mean                                      10.2 ps      1.4 ps
+Flat, every register of ``clk``             100 ps       33.6 ps      43.9 ps
+=========================================== ============ ============ ============
+
+At FF the slices' registers see the clock up to 23 ps before the top's registers, over the first 20 ps share. Only the flat figure is held to the limit, and it leaves 56 ps. The export
+domain lives in the top alone and gets the whole 80 ps (9.6 ps at SS and 13.7 ps at FF, flat).
 
 In each slice, the snapshot-zone gate (scanner, delta, comparators, packer, staging drain) and the update-pipeline gate
 sit near the root of the slice's clock, so the zone's tree stops at one cell between snapshots. The macros' clock pins
