@@ -95,9 +95,9 @@ $(call run_dir,$(1))/reports/check_floorplan.txt: $(call run_dir,$(1))/place.odb
 	  > /dev/null 2>&1 || { grep -E '^(PASS|FAIL)|passed|rror' $$@.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $$@.log | tee $$@
 
-runs/$(1)-$(REVISION).place.png: $(call run_dir,$(1))/place.odb flow/picture.tcl flow/$(1).cfg.tcl
+runs/$(1)-$(REVISION).%.png: $(call run_dir,$(1))/%.odb flow/picture.tcl flow/$(1).cfg.tcl
 	@echo "$(1)-$(REVISION): drawing $$@"
-	@$(call stage_env,$(1)) PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl \
+	@$(call stage_env,$(1)) PICTURE=$$@ PICTURE_STAGE=$$* QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl \
 	  > $(call run_dir,$(1))/logs/picture.log 2>&1 || { tail -n 20 $(call run_dir,$(1))/logs/picture.log; exit 1; }
 endef
 
@@ -185,7 +185,7 @@ top-gds: $(call run_dir,cse_top)/final.gds
 
 top-extract: $(call run_dir,cse_top)/final.spef
 
-.PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures \
+.PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures final-pictures \
   check-floorplan-bad check-flow-bad FORCE
 FORCE:
 
@@ -206,6 +206,8 @@ slice-picture: runs/cse_slice-$(REVISION).place.png
 top-picture: runs/cse_top-$(REVISION).place.png
 
 place-pictures: slice-picture top-picture
+
+final-pictures: runs/cse_slice-$(REVISION).final.png runs/cse_top-$(REVISION).final.png
 
 check-floorplan-bad: $(call run_dir,cse_slice)/bad.odb
 	@echo "cse_slice-$(REVISION): checking a damaged floorplan, which must fail"

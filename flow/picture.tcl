@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 set level $::env(LEVEL)
 set revision $::env(REVISION)
@@ -17,9 +17,10 @@ if {$level eq "cse_top"} {
   set abstract [expr {[info exists ::env(SLICE_ABSTRACT)] ? $::env(SLICE_ABSTRACT) : "build/cse_slice-$revision/abstract"}]
   read_lef $abstract/cse_slice.lef
 }
-read_def $run_dir/place.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_def $run_dir/$stage.def
 
-# Draw the placement
+# Draw the layout
 # Cells smaller than about a pixel are left out of the picture, which sets the resolution.
 source flow/$level.cfg.tcl
 save_image -resolution $report_picture_resolution \
