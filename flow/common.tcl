@@ -37,22 +37,30 @@ proc read_physical {} {
   }
 }
 
-# Read one corner's Liberty
-# The memories have a typical view only, which every corner takes.
-proc read_timing_views {corner} {
-  global lib_dir vt_flavors macro_masters corner_tags corner_vt_names level
+# Read one corner's Liberty of the kit's cells and memories
+# The memories have a typical view only, which every corner takes. In a session of several corners, the corner's
+# name goes to read_liberty as its scene.
+proc read_cell_views {corner {scene {}}} {
+  global lib_dir vt_flavors macro_masters corner_tags corner_vt_names
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set tag [dict get $corner_tags $corner]
   foreach vt $vt_flavors {
     set name [dict get $corner_vt_names $vt]
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
   }
   foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+    read_liberty {*}$options $lib_dir/$master.lib
   }
+}
+
+# Read one corner's Liberty, with the slice's view at the top
+proc read_timing_views {corner} {
+  global level
+  read_cell_views $corner
   if {$level eq "cse_top"} {
     read_liberty [slice_abstract_dir]/cse_slice.$corner.lib
   }
@@ -61,21 +69,10 @@ proc read_timing_views {corner} {
 # Read the slow and fast views into one session
 # Setup is repaired and timed at the slow corner and hold at the fast one.
 proc read_repair_corners {} {
-  global lib_dir vt_flavors macro_masters corner_tags corner_vt_names level
+  global level
   define_corners slow fast
   foreach corner {slow fast} {
-    set tag [dict get $corner_tags $corner]
-    foreach vt $vt_flavors {
-      set name [dict get $corner_vt_names $vt]
-      foreach group {AO OA SIMPLE} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
-      }
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
-    }
-    foreach master $macro_masters {
-      read_liberty -corner $corner $lib_dir/$master.lib
-    }
+    read_cell_views $corner $corner
     if {$level eq "cse_top"} {
       read_liberty -corner $corner [slice_abstract_dir]/cse_slice.$corner.lib
     }

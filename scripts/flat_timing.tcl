@@ -75,19 +75,8 @@ foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef] {
 }
 
 # Read the corner's cell views
-# The slices are read as netlists, so their own timing views stay out. The memories have a typical view only.
-set tag [dict get $corner_tags $corner]
-foreach vt $vt_flavors {
-  set name [dict get $corner_vt_names $vt]
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
-}
+# The slices are read as netlists, so their own timing views stay out.
+read_cell_views $corner
 
 # Read the netlists
 read_verilog $slice_netlist
