@@ -31,10 +31,12 @@ R5    minor    Last-exported was written for dropped deltas,    Written only whe
 R6    serious  Gates closed during reset and the sweep, so the  Every gate enabled during reset and the      ``reset_core`` in the four-state simulator;
                zone stayed unknown and shift would stop         sweep, test enable from ``scan_en``          ``make reset-x`` (no control output unknown
                                                                                                              after reset); ``make scan-shift`` through
-                                                                                                             every chain with ``scan_en`` high
+                                                                                                             every chain with ``scan_en`` high, both
+                                                                                                             on the routed netlists in ``make signoff``
 R7    serious  A registered reset tree left ``updK_ready``      Ready and valid flops cleared first, the     ``reset_core`` and ``reset_export`` hold
                high for 4 edges after ``rst_n`` fell            logic one cycle later, a bounded latency     valid across the reset and fail on a
-                                                                                                             transfer at the 7th edge or later
+                                                                                                             transfer at the 7th edge or later, also
+                                                                                                             on the routed netlists (sign-off gatesim)
 R8    serious  Resetting one FIFO side moved its Gray pointer   Both sides reset together, pointers never    ``reset_core`` and ``reset_export`` in
                by several bits, and a cut frame ran into the    zeroed while the other side can see them,    mid-frame: next beat is a header with
                next                                             cut frames abandoned, frames numbered        ``exp_first``, correct CRC, next sequence

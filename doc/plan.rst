@@ -356,3 +356,17 @@ Full scan with SDFH flops, swapped after the floorplan and stitched by location 
 chains a slice, and at the top three chains on ``clk`` and one on ``clk_export``, so no chain changes clock. No chain
 ends on a synchronizer's first stage. Top-level ports ``scan_in[35:0]`` and ``scan_out[35:0]`` carry chains 4K to 4K+3
 of slice K and chains 32 to 35 of the top.
+
+Every flop is a scan flop, the reset and crossing synchronizers included, so no flop is left off the chains: 5,504 in
+each slice on four chains of 1,376, and 7,662 at the top on chains of 2,499, 2,499 and 2,500 on ``clk`` and 164 on
+``clk_export``. Every reset acts through the flops' data inputs, so the scan enable's mux keeps it out of shift and the
+reset synchronizers need no bypass. The chains invert, since SDFH has only an inverted output, and the scan shift
+check counts the inversions of each chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7d07e3a, the last commit that changed rtl/, once both levels of ``base`` had passed a
+whole sign-off run. The ``varlen`` packer was synthesized and counted before the freeze (see Size), and the slice
+outline above holds both revisions with one pin file. A later change to the RTL needs a reason from a report, a
+review finding or a failing test.

@@ -38,6 +38,17 @@ cse_top-base, 216 um high         routed       +14.9      0         -0.2      no
 cse_top-base, first sign-off      sign-off     not read   \-        -2.6      none       not read     \-        `top-route.rst`_
 (gatesim, slack, crossings
 failed)
+cse_slice-base, -20 ps hold       sign-off     +24.9      0         +8.8      none       0            4,054     `top-signoff.rst`_
+budget on update inputs: PASS
+cse_top-base, second sign-off     sign-off     +18.1      0         +5.7      none       0            5,056     `top-signoff.rst`_
+(ir failed, 2.19%)
+cse_top-base, 5 um M7 pitch       routed       +8.6       0         +4.4      5 tracks   0            \-        `top-signoff.rst`_
+cse_top-base, 5 um M7 pitch,      sign-off     +17.6      0         +4.1      none       not run      \-        `top-signoff.rst`_
+slack, power and ir only
+cse_slice-base, clean checkout    sign-off     +24.9      0         +8.8      none       0            4,054     `top-signoff.rst`_
+of c44b704: PASS
+cse_top-base, clean checkout      sign-off     +17.6      0         +4.1      none       0            5,470     `top-signoff.rst`_
+of c44b704: PASS
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -47,5 +58,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _top-place.rst: top-place.rst
 .. _slice-route.rst: slice-route.rst
 .. _top-route.rst: top-route.rst
+.. _top-signoff.rst: top-signoff.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.

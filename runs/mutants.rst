@@ -24,7 +24,9 @@ Survivors that cannot be seen at the ports:
 - The staging RAM enabled during reset can only write a row that is rewritten before the drain reads it.
 - ``out_free`` that waits for ``drain_ready`` costs one cycle at a frame start when the merge is busy; contents and
   order do not change, because the merge's ready never depends on valid.
-- The snapshot-zone gate held open (two draws, one at each level) changes power only.
+- The snapshot-zone gate held open (two draws: the delta unit's busy stuck at 1 in the slice, ``snapshot_active``
+  stuck at 1 in the zone enable at the top) changes power only. The bench sees ports alone, so the gating is
+  measured outside the mutant runs by ``make idle-power``, in whose idle window no gate passes a clock edge.
 - A last-exported fetch repeated in every free cycle re-reads a row that changes only after its delta is taken.
 - The export port that loads only while ``exp_ready`` is high raises ``exp_valid`` a cycle late; data and order are
   the same.

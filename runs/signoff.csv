@@ -6,15 +6,35 @@ cse_slice-base,bench_idle_start_ns,3380
 cse_slice-base,bench_scan_update_accept_pct,75
 cse_slice-base,bench_snapshot_cycles,1037
 cse_slice-base,bench_update_accept_pct,100
-cse_slice-base,cell_area_um2,4049.2
+cse_slice-base,cell_area_um2,4054.19
 cse_slice-base,core_area_um2,10067.2
 cse_slice-base,die_area_um2,13799.8
 cse_slice-base,excepted_endpoints,8
 cse_slice-base,exceptions,4
-cse_slice-base,hold_slack_ns,0.008683
+cse_slice-base,hold_slack_ns,0.008815
 cse_slice-base,period_ns,0.88889
-cse_slice-base,power_mw,61.7686
-cse_slice-base,setup_slack_ns,0.041379
+cse_slice-base,power_mw,61.7828
+cse_slice-base,setup_slack_ns,0.024936
 cse_slice-base,synth_cells,20637
 cse_slice-base,timed_endpoints,24270
-cse_slice-base,wire_length_um,210278
+cse_slice-base,wire_length_um,210388
+cse_top-base,bench_full_load_end_ns,3329
+cse_top-base,bench_full_load_start_ns,256
+cse_top-base,bench_idle_end_ns,6380
+cse_top-base,bench_idle_start_ns,3380
+cse_top-base,bench_scan_update_accept_pct,75
+cse_top-base,bench_snapshot_cycles,1037
+cse_top-base,bench_update_accept_pct,100
+cse_top-base,cell_area_um2,5470.49
+cse_top-base,core_area_um2,144167
+cse_top-base,die_area_um2,144170
+cse_top-base,excepted_endpoints,660
+cse_top-base,exceptions,24
+cse_top-base,hold_slack_ns,0.004115
+cse_top-base,max_delays_ns,1.888
+cse_top-base,period_ns,0.88889
+cse_top-base,power_mw,497.56
+cse_top-base,setup_slack_ns,0.017572
+cse_top-base,synth_cells,16801
+cse_top-base,timed_endpoints,32582
+cse_top-base,wire_length_um,298004
