@@ -143,3 +143,10 @@ sim_run = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 
 # Netlist runs leave the kit's timing checks out, which would slow them about a hundredfold
 SIM_NETLIST_OPTIONS = +nospecify
+
+# Check that the four tools are installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; done
+	@echo "check-tools: $(SYNTH), $(PNR), $(SIM) and $(EQUIV) are installed"
