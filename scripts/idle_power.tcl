@@ -46,25 +46,17 @@ proc milliwatts {watts} {
 }
 
 # Name the inputs
-# At cse_top the routed top is analysed with its eight routed slices inside. At cse_slice the slice is analysed alone,
-# once for each slice's scope of the dump, which serves runs made before the top is routed.
-set level [setting POWER_LEVEL]
-if {$level ni {cse_top cse_slice}} {
-  stop inputs "POWER_LEVEL is $level, not cse_top or cse_slice"
-}
+# The routed top is analysed with its eight routed slices inside.
+set level cse_top
 set run_log [setting POWER_LOG]
 set dump [setting POWER_VCD]
 set summary [setting POWER_SUMMARY]
 set slice_netlist [setting POWER_SLICE_NETLIST]
 set slice_spef [setting POWER_SLICE_SPEF]
-set netlists [list $slice_netlist]
-set files [list $run_log $dump $slice_netlist $slice_spef]
-if {$level eq "cse_top"} {
-  set top_netlist [setting POWER_TOP_NETLIST]
-  set top_spef [setting POWER_TOP_SPEF]
-  lappend netlists $top_netlist
-  lappend files $top_netlist $top_spef
-}
+set top_netlist [setting POWER_TOP_NETLIST]
+set top_spef [setting POWER_TOP_SPEF]
+set netlists [list $slice_netlist $top_netlist]
+set files [list $run_log $dump $slice_netlist $slice_spef $top_netlist $top_spef]
 set sdc constraints/$level.func.sdc
 set platform_dir [setting FLOW_HOME]/platforms/asap7
 lappend files $sdc
@@ -153,18 +145,13 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Read the parasitics, the slice's file once for each of its instances
-if {$level eq "cse_top"} {
-  set slices [lsort -dictionary [lmap cell [get_cells -quiet -filter "is_hierarchical == 1" *] {get_full_name $cell}]]
-  if {[llength $slices] == 0} {
-    stop netlists "$top_netlist holds no slice instance"
-  }
-  read_spef $top_spef
-  foreach slice $slices {
-    read_spef -path $slice $slice_spef
-  }
-} else {
-  set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
-  read_spef $slice_spef
+set slices [lsort -dictionary [lmap cell [get_cells -quiet -filter "is_hierarchical == 1" *] {get_full_name $cell}]]
+if {[llength $slices] == 0} {
+  stop netlists "$top_netlist holds no slice instance"
+}
+read_spef $top_spef
+foreach slice $slices {
+  read_spef -path $slice $slice_spef
 }
 
 # Sort the cells by level and kind
@@ -179,12 +166,9 @@ foreach cell $cells {
     set kind macro
     incr macros
   }
-  set group slice
-  if {$level eq "cse_top"} {
-    set group [lindex [split [get_full_name $cell] /] 0]
-    if {$group ni $slices} {
-      set group top
-    }
+  set group [lindex [split [get_full_name $cell] /] 0]
+  if {$group ni $slices} {
+    set group top
   }
   dict lappend members "$group $kind" $cell
 }
@@ -205,7 +189,7 @@ set clock_pins {}
 foreach pin [get_pins -quiet -hierarchical -filter "is_clock == 1" *] {
   dict set clock_pins [get_full_name $pin] 1
 }
-set valid_ports [get_ports [expr {$level eq "cse_top" ? "upd*_valid" : "upd_valid"}]]
+set valid_ports [get_ports upd*_valid]
 
 # Read one scope of one window and add up its power
 # Each read starts from no activity, so that no pin keeps a value from the other window. The clock ports and output
@@ -295,18 +279,10 @@ proc add_power {window label groups} {
 # Read the windows
 set power {}
 foreach window {full_load idle} {
-  if {$level eq "cse_top"} {
-    progress "reading the $window window"
-    read_window $window tb_cse/dut
-    progress "adding up the $window power"
-    add_power $window design [concat [list top top] [concat {*}[lmap slice $slices {list $slice $slice}]]]
-  } else {
-    foreach slice $slices {
-      progress "reading the $window window of $slice"
-      read_window $window tb_cse/dut/$slice
-      add_power $window $slice [list slice $slice]
-    }
-  }
+  progress "reading the $window window"
+  read_window $window tb_cse/dut
+  progress "adding up the $window power"
+  add_power $window design [concat [list top top] [concat {*}[lmap slice $slices {list $slice $slice}]]]
 }
 
 # Sum the levels
@@ -323,13 +299,9 @@ proc add_levels {name parts} {
   }
 }
 add_levels slices $slices
-set levels [concat $slices slices]
-set judged slices
-if {$level eq "cse_top"} {
-  add_levels design {top slices}
-  set levels [concat top $levels design]
-  set judged design
-}
+add_levels design {top slices}
+set levels [concat top $slices slices design]
+set judged design
 
 # Report the figures
 set lines [list [format "%-10s %-10s %12s %12s %12s %10s" level window total_mW std_cell_mW macro_mW std_ratio]]
