@@ -45,6 +45,9 @@ cse_top-base, second sign-off     sign-off     +18.1      0         +5.7      no
 cse_top-base, 5 um M7 pitch       routed       +8.6       0         +4.4      5 tracks   0            \-        `top-signoff.rst`_
 cse_top-base, 5 um M7 pitch,      sign-off     +17.6      0         +4.1      none       not run      \-        `top-signoff.rst`_
 slack, power and ir only
+cse_slice-varlen, 156.816 um:     clock tree   not run    \-        \-        not run    not run      \-        `top-signoff.rst`_
+stopped, pipeline gate three
+cells deep
 cse_slice-base, clean checkout    sign-off     +24.9      0         +8.8      none       0            4,054     `top-signoff.rst`_
 of c44b704: PASS
 cse_top-base, clean checkout      sign-off     +17.6      0         +4.1      none       0            5,470     `top-signoff.rst`_

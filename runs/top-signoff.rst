@@ -96,3 +96,20 @@ sign-offs and then the netlist checks, flat timing and idle power on the final n
 Its figures are in runs/signoff.csv, which later runs are held to within 2%. Each check's bad input failed as it
 must. The sign-off's DRC deck samples windows of the layout: 36 of the slice's 144 and 295 of the top's 1,474 in this
 run. Three more draws of the slice (``--only drc --seed 2``, 3 and 4) passed too; the top was not drawn again.
+
+The ``varlen`` revision
+-----------------------
+
+The ``varlen`` slice was taken through the same flow and stopped at the clock tree, on the flow's own check of the
+root gates:
+
+.. code-block:: text
+
+   u_zone_gate.u_icg: 1 tree cells from the clock port (clkbuf_0_clk)
+   u_pipe_gate.u_icg: 3 tree cells from the clock port (clkbuf_leaf_0_clk, clkbuf_2_2__f_clk, clkbuf_0_clk)
+   Error: cts: u_pipe_gate.u_icg hangs 3 cells below the clock port, more than 2
+
+The tree builder gave the ``varlen`` slice's tree one more level above the update-pipeline gate than the ``base``
+slice's, whose gate sits two cells down. The check stands, because the idle target counts on the gates staying near
+the root. Placing both gates beside the clock pin before the tree would also move them in ``base`` and take it
+through sign-off again, so ``varlen`` is left unrouted and listed in signoff/pending.
