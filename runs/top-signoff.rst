@@ -95,7 +95,8 @@ sign-offs and then the netlist checks, flat timing and idle power on the final n
 
 Its figures are in runs/signoff.csv, which later runs are held to within 2%. Each check's bad input failed as it
 must. The sign-off's DRC deck samples windows of the layout: 36 of the slice's 144 and 295 of the top's 1,474 in this
-run. Three more draws of the slice (``--only drc --seed 2``, 3 and 4) passed too; the top was not drawn again.
+run. Three more draws of the slice (``--only drc --seed 2``, 3 and 4) and one more of the top (``--seed 2``) passed too,
+so 144 of the slice's window draws and 590 of the top's have been judged, with repeats possible between draws.
 
 The ``varlen`` revision
 -----------------------
