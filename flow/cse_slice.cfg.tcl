@@ -61,6 +61,26 @@ set cts_root_gate_depth 2
 set cts_chains_by_leaf 1
 set cts_root_gate_level 2
 set cts_root_gate_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Keep the ungated trunk small
+# The trunk switches in every cycle, idle or not. The gates on it are gathered at their mean location before the
+# tree is built, each gate's own buffers go behind it, and the trunk is sized down while its sinks' arrivals move
+# together within cts_trunk_spread and by no more than cts_trunk_latency.
+set cts_clock_port clk
+set cts_tree_buffers {}
+set cts_gate_cluster 1
+set cts_gate_chains_below 1
+set cts_trunk_resize 1
+set cts_trunk_spread 15
+set cts_trunk_latency 30
+set cts_trunk_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# The slice holds no blocks
+set cts_slice_clock_align 0
+set cts_slice_clock_tolerance 8
+set cts_slice_clock_buffers {}
+
 set cts_setup_margin 10
 set cts_hold_margin 10
 set cts_hold_buffer_percent 20

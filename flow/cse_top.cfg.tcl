@@ -70,6 +70,24 @@ set cts_root_gate_depth 2
 set cts_chains_by_leaf 0
 set cts_root_gate_level 2
 set cts_root_gate_buffers {}
+
+# Keep the ungated trunk small
+# Each gate's own buffers go behind it. The top's gates stay where placement put them, along a spine of over 600 um,
+# and the trunk keeps the tree builder's sizes, since sizing it down cost the update inputs 10 ps of setup.
+set cts_clock_port clk
+set cts_tree_buffers {}
+set cts_gate_cluster 0
+set cts_gate_chains_below 1
+set cts_trunk_resize 0
+set cts_trunk_spread 15
+set cts_trunk_latency 30
+set cts_trunk_buffers {}
+
+# Align the slices' clocks with the top's registers
+set cts_slice_clock_align 1
+set cts_slice_clock_tolerance 8
+set cts_slice_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+
 set cts_setup_margin 10
 set cts_hold_margin 5
 # Let hold repair add up to 40% more cells. Under the top's tree of about 600 ps, scan links and port paths took

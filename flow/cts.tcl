@@ -22,10 +22,125 @@ if {!$repair_buffer_ports} {
   buffer_ports -inputs -outputs
 }
 
+# Walk the ungated trunk
+# The trunk is every buffer reached from the clock port through buffers alone. Its loads are the clock gates, the
+# ungated registers and the further buffers. While the design idles every gate is off, so the trunk is what switches.
+proc clock_buffer {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc cell_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no input"
+}
+
+proc cell_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no output"
+}
+
+proc trunk_walk {} {
+  global cts_clock_port
+  set buffers {}
+  set sinks {}
+  set nets [list [[[block] findBTerm $cts_clock_port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [signal_loads $net] {
+      set inst [$iterm getInst]
+      if {[clock_buffer $inst]} {
+        lappend buffers $inst
+        set output [[cell_output $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc trunk_gates {} {
+  set gates {}
+  foreach iterm [lindex [trunk_walk] 1] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc slow_arrival {iterm} {
+  return [pin_arrival [pin_of $iterm] slow]
+}
+
+# Gather the gates on the clock port
+# Gates spread over the slice need a trunk that reaches every one of them, and the trunk switches while the design
+# idles. Placed together at their mean location, they hang on a short trunk, and the wires out to their registers
+# switch only while each gate is on.
+if {$cts_gate_cluster} {
+  set port_net [[[block] findBTerm $cts_clock_port] getNet]
+  set gates {}
+  foreach iterm [signal_loads $port_net] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string map {/ .} [$inst getName]] in $cts_root_gates} continue
+    lappend gates $inst
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $gates]}]
+  set center_y [expr {$sum_y / [llength $gates]}]
+  foreach gate $gates {
+    $gate setLocation $center_x $center_y
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach gate $gates {
+    $gate setPlacementStatus FIRM
+  }
+  estimate_parasitics -placement
+  report_step [format "gathered %d clock gates at (%.1f, %.1f) um" [llength $gates] [microns $center_x] \
+    [microns $center_y]]
+}
+
 # Build the tree
 # The memories stay on the register tree as plain sinks. The tree builder places their clock pins within 10 ps of the
 # registers' mean, so they are not taken off and hung back later.
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew
+set tree_options {}
+if {[llength $cts_tree_buffers] > 0} {
+  set tree_options [list -buf_list $cts_tree_buffers]
+}
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$tree_options
 report_step "tree built"
 
 # List the tree cells above a clock pin
@@ -163,6 +278,250 @@ foreach name $cts_root_gates {
     against %.1f ps before" $name [llength $cells] $cts_root_gate_level [join $chain " and "] \
     [branch_arrival $branch_net slow] $before]
   incr gate_index
+}
+
+# Move each gate's own buffers below it
+# The tree builder drives a gate whose branch is fast, or far from its parent, through buffers that drive that gate
+# alone. Those buffers switch in every cycle although the gate is off. Each such chain is moved behind its gate, next
+# to it, so that it switches only while the gate is on. The gate then hangs on the chain's parent net, and the last
+# buffer of the chain is sized for the least change in the branch's mean arrival. A move that leaves a pin of the
+# parent net over the slew limit is taken back.
+set chains_moved 0
+set chain_buffers_moved 0
+set chains_kept 0
+if {$cts_gate_chains_below} {
+  set moves {}
+  foreach gate [trunk_gates] {
+    if {[string map {/ .} [$gate getName]] in $cts_root_gates} continue
+    set clock_pin [$gate findITerm CLK]
+    set chain {}
+    set net [$clock_pin getNet]
+    while {[llength [signal_loads $net]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} break
+      lappend chain [$driver getInst]
+      set net [[cell_input [$driver getInst]] getNet]
+    }
+    if {[llength $chain] == 0} continue
+    set branch_net [[$gate findITerm GCLK] getNet]
+    lappend moves [list $gate $chain $net [branch_arrival $branch_net slow] [$clock_pin getNet]]
+  }
+  set index 0
+  set done {}
+  foreach move $moves {
+    lassign $move gate chain parent_net before old_net
+    set bottom [lindex $chain 0]
+    set top [lindex $chain end]
+    set clock_pin [$gate findITerm CLK]
+    set gclk [$gate findITerm GCLK]
+    set branch_net [$gclk getNet]
+    set locations [lmap buffer $chain {$buffer getLocation}]
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    set gate_net [odb::dbNet_create [block] clknet_gate_chain_$index]
+    $gate_net setSigType CLOCK
+    [cell_input $top] disconnect
+    $gclk disconnect
+    $gclk connect $gate_net
+    [cell_input $top] connect $gate_net
+    [cell_output $bottom] disconnect
+    [cell_output $bottom] connect $branch_net
+    odb::dbNet_destroy $old_net
+    lassign [$gate getLocation] x y
+    foreach buffer $chain {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    lappend done [list $gate $chain $parent_net $before $gate_net $branch_net $locations [[$bottom getMaster] getName]]
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # Size the last buffer of each chain
+  foreach move $done {
+    lassign $move gate chain parent_net before gate_net branch_net locations
+    set bottom [lindex $chain 0]
+    set best {}
+    foreach master [lsort -unique [concat [[$bottom getMaster] getName] $cts_root_gate_buffers]] {
+      $bottom swapMaster [[ord::get_db] findMaster $master]
+      set error [expr {abs([branch_arrival $branch_net slow] - $before)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $master $error]
+      }
+    }
+    $bottom swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
+
+  # Take back a move that leaves the gate's clock pin, or a pin of the parent net, over the slew limit
+  set undone 0
+  foreach move $done {
+    lassign $move gate chain parent_net before gate_net branch_net locations master
+    set pins [lmap load [signal_loads $parent_net] {pin_of $load}]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$slew <= $cts_max_slew} {
+      incr chains_moved
+      incr chain_buffers_moved [llength $chain]
+      continue
+    }
+    report_step [format "%s: chain of %d stays above the gate, the parent net would see %.1f ps of slew" \
+      [$gate getName] [llength $chain] $slew]
+    set bottom [lindex $chain 0]
+    set top [lindex $chain end]
+    set clock_pin [$gate findITerm CLK]
+    set gclk [$gate findITerm GCLK]
+    set old_net [odb::dbNet_create [block] clknet_gate_chain_[incr index]]
+    $old_net setSigType CLOCK
+    [cell_output $bottom] disconnect
+    [cell_output $bottom] connect $old_net
+    $clock_pin disconnect
+    $clock_pin connect $old_net
+    [cell_input $top] disconnect
+    [cell_input $top] connect $parent_net
+    $gclk disconnect
+    $gclk connect $branch_net
+    odb::dbNet_destroy $gate_net
+    $bottom swapMaster [[ord::get_db] findMaster $master]
+    foreach buffer $chain location $locations {
+      $buffer setLocation {*}$location
+    }
+    incr chains_kept
+    incr undone
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+  }
+  report_step "moved $chains_moved chains of $chain_buffers_moved buffers below their gates, $chains_kept kept"
+}
+
+# Remove trunk buffers left without loads
+# A gate moved off a buffer that drove it alone leaves that buffer switching for nothing.
+set removed 0
+while {1} {
+  set idle {}
+  foreach buffer [lindex [trunk_walk] 0] {
+    set net [[cell_output $buffer] getNet]
+    if {$net eq "NULL" || [llength [signal_loads $net]] == 0} {
+      lappend idle $buffer
+    }
+  }
+  if {[llength $idle] == 0} break
+  foreach buffer $idle {
+    set net [[cell_output $buffer] getNet]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+if {$removed > 0} {
+  estimate_parasitics -placement
+  report_step "removed $removed trunk buffers without loads"
+}
+
+# Size the trunk down
+# Each trunk buffer, the largest first, takes the smallest cell for which every trunk load keeps its slew under the
+# limit and the arrivals at the trunk's sinks move together within cts_trunk_spread. The sinks' arrivals before any
+# change are the reference, so the spread counts all the changes together.
+set trunk_resized 0
+if {$cts_trunk_resize} {
+  lassign [trunk_walk] buffers sinks
+  set reference [dict create]
+  foreach sink $sinks {
+    dict set reference [$sink getName] [slow_arrival $sink]
+  }
+  proc trunk_shift_ok {sinks reference loads} {
+    global cts_trunk_spread cts_trunk_latency cts_max_slew
+    set shifts {}
+    foreach sink $sinks {
+      lappend shifts [expr {[slow_arrival $sink] - [dict get $reference [$sink getName]]}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$shifts] - [tcl::mathfunc::min {*}$shifts]}]
+    if {$spread > $cts_trunk_spread || [tcl::mathfunc::max {*}$shifts] > $cts_trunk_latency} {
+      return 0
+    }
+    foreach load $loads {
+      if {[get_property [pin_of $load] slew_max] > $cts_max_slew} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set order [lsort -decreasing -real -index 1 [lmap buffer $buffers {
+    list $buffer [[$buffer getMaster] getWidth]}]]
+  foreach entry $order {
+    set buffer [lindex $entry 0]
+    set old [[$buffer getMaster] getName]
+    set width [[$buffer getMaster] getWidth]
+    set loads [signal_loads [[cell_output $buffer] getNet]]
+    foreach master $cts_trunk_buffers {
+      if {[[[ord::get_db] findMaster $master] getWidth] >= $width} continue
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      if {[trunk_shift_ok $sinks $reference $loads]} {
+        incr trunk_resized
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $old]
+    }
+  }
+  report_step "sized $trunk_resized of [llength $buffers] trunk buffers down"
+}
+if {$cts_gate_chains_below || $cts_trunk_resize} {
+  global_connect
+  estimate_parasitics -placement
+}
+
+# Align the slices' clocks with the top's registers
+# The tree builder balances each slice's clock pin against the insertion delay of its view, but leaves the slices'
+# registers up to 30 ps ahead of the top's. The update inputs run from the top's ports straight into the slices and
+# lose that much of their budget, while the update outputs have over 100 ps to spare. A slice that lies more than
+# cts_slice_clock_tolerance ahead gets a buffer on its clock pin, chosen to bring it nearest the top's mean.
+set slices_aligned 0
+if {$cts_slice_clock_align} {
+  lassign [clock_spread [get_clocks clk] slow] earliest mean latest slew
+  proc slice_offset {pin mean} {
+    return [expr {[pin_arrival $pin slow] + [slice_insertion slow [get_property $pin slew_max]] - $mean}]
+  }
+  set index 0
+  foreach inst [find_blocks cse_slice] {
+    set pin [get_pins [$inst getName]/clk]
+    set before [slice_offset $pin $mean]
+    if {$before >= -$cts_slice_clock_tolerance} continue
+    set iterm [$inst findITerm clk]
+    set leaf_net [$iterm getNet]
+    set driver [[$leaf_net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $cts_slice_clock_buffers 0]] \
+      clkbuf_slice_align_$index]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create [block] clknet_slice_align_$index]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pin_net
+    [cell_input $buffer] connect $leaf_net
+    [cell_output $buffer] connect $pin_net
+    estimate_parasitics -placement
+    set best {}
+    foreach master $cts_slice_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set offset [slice_offset $pin $mean]
+      if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+        set best [list $master $offset]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    report_step [format "%s: clock %.1f ps from the top's mean, %.1f ps behind %s" [$inst getName] $before \
+      [lindex $best 1] [lindex $best 0]]
+    incr slices_aligned
+    incr index
+  }
+  if {$slices_aligned > 0} {
+    global_connect
+    estimate_parasitics -placement
+  }
 }
 
 # Check that the root gates stay near the root

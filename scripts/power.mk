@@ -88,3 +88,20 @@ idle-power-bad: $(POWER_DIR)/workload.log
 	  sed -e "s/^FIGURE idle_start_ns .*/FIGURE idle_start_ns $$start/" \
 	    -e "s/^FIGURE idle_end_ns .*/FIGURE idle_end_ns $$end/" $< > $(POWER_DIR)/bad/wrong_window_run.log
 	$(call power_bad,wrong_window,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/bad/wrong_window_run.log,idle stimulus)
+
+# List each level's ungated clock trunk and estimate its idle power
+# TRUNK_STAGE names the database: cts at the clock-tree stage with placement wires, or final with extracted ones.
+TRUNK_STAGE ?= cts
+
+.PHONY: clock-trunk
+clock-trunk:
+	@for level in cse_slice cse_top; do \
+	  folder=$(RUN_ROOT)/$$level-$(REVISION); database=$$folder/$(TRUNK_STAGE).odb; \
+	  spef=$$( [ "$(TRUNK_STAGE)" = final ] && echo $$folder/final.spef ); \
+	  test -f $$database || { echo "clock-trunk: $$database is missing"; exit 1; }; \
+	  LEVEL=$$level REVISION=$(REVISION) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+	    DATABASE=$$database SPEF=$$spef REPORT=$$folder/reports/clock_trunk_$(TRUNK_STAGE).txt \
+	    $(call pnr_run,scripts/clock_trunk.tcl,$$folder/logs/clock_trunk.log) > /dev/null 2>&1 || \
+	    { tail -n 20 $$folder/logs/clock_trunk.log; exit 1; }; \
+	  sed -n '1,/^$$/p;/^idle power/,/^$$/p' $$folder/reports/clock_trunk_$(TRUNK_STAGE).txt; \
+	done
