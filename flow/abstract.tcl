@@ -14,8 +14,18 @@ puts "stage input: $run_dir/final.odb"
 
 # Write the outline from the routed slice
 # Extraction drops the patches that the router added, so the LEF is written first.
+# Name the generator in place of the router's own header line, so that the committed copy in views/ is compared as
+# written.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/cse_slice.lef
+  set in [open $abstract_dir/cse_slice.lef]
+  set text [read $in]
+  close $in
+  set lines [lmap line [split $text \n] {expr {[string match "# generated-by*" $line] ? [continue] : $line}}]
+  set out [open $abstract_dir/cse_slice.lef w]
+  puts $out "# Abstract of cse_slice, written by flow/abstract.tcl (make slice-abstract) from the routed slice"
+  puts -nonewline $out [join $lines \n]
+  close $out
   report_step "wrote $abstract_dir/cse_slice.lef"
 }
 

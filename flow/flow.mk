@@ -234,28 +234,10 @@ check-flow-bad: $(call run_dir,cse_slice)/place.odb tests/cases/flow_bad_inputs.
 	  tail -n 20 $(call run_dir,cse_slice)/logs/flow_bad.log; exit 1; }
 	@grep '^flow-bad:' $(call run_dir,cse_slice)/logs/flow_bad.log
 
-# Write the pin files
-# The pins are placed once, from the base revision's netlists, and every revision reads the files. The top's pins
-# follow the slice's, so the slice's file is written first and the top is derived against a slice laid out from it.
-PIN_ROOT = $(RUN_ROOT)/pins
-
-.PHONY: pin-files
-pin-files:
-	$(MAKE) synth-slice REVISION=base
-	$(MAKE) $(PIN_ROOT)/cse_slice-base/floorplan.odb RUN_ROOT=$(PIN_ROOT) REVISION=base DERIVE_PINS=1 \
-	  NETLIST_cse_slice=$(RUN_ROOT)/cse_slice-base/synth/synth.v
-	$(call pin_file,cse_slice,$(PIN_ROOT)/cse_slice-base)
-	$(MAKE) synth-top REVISION=base
-	$(MAKE) $(PIN_ROOT)/cse_top-base/floorplan.odb RUN_ROOT=$(PIN_ROOT) REVISION=base DERIVE_PINS=1 \
-	  NETLIST_cse_slice=$(RUN_ROOT)/cse_slice-base/synth/synth.v NETLIST_cse_top=$(RUN_ROOT)/cse_top-base/synth/synth.v
-	$(call pin_file,cse_top,$(PIN_ROOT)/cse_top-base)
-
-# Arguments: level, run folder
-define pin_file
-	@LEVEL=$(1) REVISION=base RUN_DIR=$(2) FLOW_THREADS=$(FLOW_THREADS) DATABASE=$(2)/floorplan.odb PIN_FILE=views/$(1).pins \
-	  $(call pnr_run,scripts/write_pins.tcl,$(2)/logs/pins.log) > /dev/null 2>&1 || { tail -n 20 $(2)/logs/pins.log; exit 1; }
-	@tail -n 1 $(2)/logs/pins.log
-endef
+# Pin files
+# views/cse_slice.pins and views/cse_top.pins are the block's pin contract. scripts/write_pins.tcl wrote them from the
+# base floorplans of commit c44b704, which placed the pins from the netlists (DERIVE_PINS=1), and every revision
+# places its pins from them. No target writes them again.
 
 # Repeater recovery
 include flow/recover.mk

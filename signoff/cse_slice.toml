@@ -83,3 +83,8 @@ to_ns = "full_load_end_ns"
 top = "slice_drain_tb"
 files = ["tests/slice/slice_drain_tb.sv"]
 plusargs = ["+seed=1"]
+
+# The committed abstract is the top's and the chip's view of the slice
+[[rebuilt]]
+committed = "views/cse_slice.lef"
+built = "build/cse_slice-$revision/abstract/cse_slice.lef"
