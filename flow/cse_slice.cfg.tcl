@@ -89,6 +89,10 @@ set cts_hold_buffer_percent 20
 set route_layer_adjustment 0.25
 set route_setup_margin 5
 set route_hold_margin 5
+# Price the global routes with the top's layer values. The platform's values read the slice's clock tree about 19 ps
+# slow at SS and its paths under 100 ps of slack about 10 ps worse than extraction.
+set route_layer_resistance {M2 0.0297 M3 0.0313 M4 0.0134 M5 0.0141 M6 0.0119 M7 0.0125}
+set route_layer_capacitance {M2 0.18454 M3 0.15396 M4 0.1464 M5 0.1389 M6 0.1430 M7 0.1328}
 set route_setup_limit 25
 set route_pin_column_blockage 0.12
 set route_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -102,7 +102,14 @@ set route_setup_margin 5
 # Repair hold to 10 ps, not 5. The update inputs into the slices read a few ps worse once extracted than on the global
 # routes.
 set route_hold_margin 10
-set route_setup_limit 70
+# Price the global routes with layer values fitted to extraction (kohm and fF per um), not the platform's, which read
+# the top's clock tree about 160 ps slow at SS. M4 to M7 lie between signal and double-spaced clock wire, because the
+# global routes lay the clock trunks on M4 and M5 and the router moves them to M6 and M7.
+set route_layer_resistance {M2 0.0297 M3 0.0313 M4 0.0134 M5 0.0141 M6 0.0119 M7 0.0125}
+set route_layer_capacitance {M2 0.18454 M3 0.15396 M4 0.1464 M5 0.1389 M6 0.1430 M7 0.1328}
+# Stop at a 45 ps miss on the global routes, not 25. With these values the global routes still read the update inputs
+# into the slices up to 21 ps worse than extraction in both revisions.
+set route_setup_limit 45
 set route_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Change on the routed layout

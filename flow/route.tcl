@@ -13,6 +13,13 @@ set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $design_dont_use
 puts "stage input: $run_dir/cts.odb"
 
+# Set the layer values of the global-route estimates
+foreach {layer resistance} $route_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [dict get $route_layer_capacitance $layer]
+}
+report_step "global-route layer values: resistance $route_layer_resistance kohm/um,\
+  capacitance $route_layer_capacitance fF/um"
+
 # Sum the timing
 proc report_slack {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
