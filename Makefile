@@ -176,6 +176,20 @@ check-cells-bad:
 	    grep -q "^FAIL $$item:" $$log || { echo "check-cells-bad: $$item did not fail"; exit 1; }; done; \
 	  echo "check-cells-bad: the check failed as it must"
 
+# Raise the recovery's setup margin above the layout's, which its check must fail
+.PHONY: recover-bad
+recover-bad: $(call run_dir,cse_slice)/eco.odb tests/cases/recover_bad.tcl
+	@echo "cse_slice-$(REVISION): recovery with a margin above the layout's, which must fail"
+	@folder=$(call run_dir,cse_slice)/recover_bad; mkdir -p $$folder/logs; \
+	  $(call stage_env,cse_slice) RUN_DIR=$$folder RECOVER_INPUT=$< RECOVER_CASE=tests/cases/recover_bad.tcl \
+	    $(call pnr_run,flow/recover.tcl,$$folder/logs/recover.log) > /dev/null 2>&1 || \
+	    { tail -n 20 $$folder/logs/recover.log; echo "recover-bad: the stage stopped"; exit 1; }; \
+	  grep -E '^recover-bad:|^\[.*\] (margin check|final layout)' $$folder/logs/recover.log; \
+	  grep -q '^final layout: eco.odb kept' $$folder/reports/recover_summary.txt && \
+	    test -s $$folder/reports/recover_misses.txt || \
+	    { echo "recover-bad: the check passed a layout under the margin"; exit 1; }; \
+	  echo "recover-bad: the check failed as it must"
+
 # Write the kit's cell models under every Vt name of the netlists
 # The top's netlist joins the list once the top is placed, so the slice's checks run without it.
 CELL_NETLISTS = $(SLICE_CHECK_NETLIST) $(wildcard $(TOP_CHECK_NETLIST))

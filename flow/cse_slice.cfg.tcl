@@ -110,13 +110,13 @@ set recover_setup_margin 10
 set recover_hold_margin 10
 set recover_batch 250
 set recover_passes 8
-set recover_slack_tolerance 0.05
 # Keep swaps 5 ps clear of the margins. The wires that are routed again after a resize read up to about 2 ps worse
 # once extracted than the old wires on which the swap was judged.
 set recover_route_guard 5
-# Allow 0.5 ps on the routed check. The router also moves wires of nets that no swap touched, clock nets among them,
-# which shifted an untouched scan hold path in the slice by 0.2 ps.
-set recover_route_tolerance 0.5
+# Take swaps back for up to four rounds of routing where the new wires put a path under its margin. The router
+# also moves wires of nets that no swap touched, clock nets among them, which took an untouched scan hold path in
+# the slice from 10.0 ps to 9.6 ps.
+set recover_undo_rounds 4
 
 # Reports
 set report_path_count 20

@@ -138,9 +138,10 @@ GDS_cse_slice := $(KIT_GDS)
 GDS_cse_top := $(KIT_GDS) $(call run_dir,cse_slice)/final.gds
 
 # The kit ships no layout for the fake memories, so their cells stay empty.
+# The final layout is the one that repeater recovery hands on.
 define gds_rules
-$(call run_dir,$(1))/final.odb $(call run_dir,$(1))/final.def: $(call run_dir,$(1))/eco.odb
-	@test -f $$@
+$(call run_dir,$(1))/final.odb $(call run_dir,$(1))/final.def &: $(call run_dir,$(1))/recover.odb FORCE
+	$$(call final_layout,$(1))
 
 $(call run_dir,$(1))/final.gds: $(call run_dir,$(1))/final.def flow/gds.py $(GDS_$(1))
 	@echo "$(1)-$(REVISION) gds: running"

@@ -1,10 +1,10 @@
 # Repeater recovery after the change on the routed layout
 
-settings_recover := recover|repair|report
+settings_recover := recover|repair|report|route
 
 # Define the recovery rules
 define recover_rules
-$(call run_dir,$(1))/recover.odb: $(call run_dir,$(1))/stamps/recover.sum
+$(call run_dir,$(1))/recover.odb $(call run_dir,$(1))/recover.def &: $(call run_dir,$(1))/stamps/recover.sum
 	$$(call run_stage,$(1),recover,,recover)
 
 $(call run_dir,$(1))/stamps/recover.sum: $(call run_dir,$(1))/eco.odb flow/recover.tcl flow/common.tcl \
@@ -14,6 +14,17 @@ endef
 
 $(eval $(call recover_rules,cse_slice))
 $(eval $(call recover_rules,cse_top))
+
+# Copy the recovery's layout to the final one
+# The ECO stage writes a final layout of its own, so the copy is made wherever the contents differ, and only there,
+# so that an unchanged layout redoes nothing after it.
+define final_layout
+@for suffix in odb def; do \
+  cmp -s $(call run_dir,$(1))/recover.$$suffix $(call run_dir,$(1))/final.$$suffix || \
+    cp $(call run_dir,$(1))/recover.$$suffix $(call run_dir,$(1))/final.$$suffix || exit 1; \
+done
+@echo "$(1)-$(REVISION) $$(grep '^final layout:' $(call run_dir,$(1))/reports/recover_summary.txt)"
+endef
 
 # Name the targets
 .PHONY: slice-recover top-recover

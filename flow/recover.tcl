@@ -3,15 +3,16 @@
 source flow/common.tcl
 
 # Read the three corners
+set input [expr {[info exists ::env(RECOVER_INPUT)] ? $::env(RECOVER_INPUT) : "$run_dir/eco.odb"}]
 read_repair_corners {slow typical fast}
-read_db $run_dir/eco.odb
+read_db $input
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $design_dont_use
 set_routing_layers -signal [join $design_signal_layers -] -clock [join $design_clock_layers -]
-puts "stage input: $run_dir/eco.odb"
+puts "stage input: $input"
 
 proc corner_lines {label} {
   set lines {}
@@ -63,14 +64,114 @@ proc corner_slack {pin check corner} {
   return $worst
 }
 
-# Time the routed layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-read_constraints
-set_propagated_clock [all_clocks]
-set summary [corner_lines routed]
+# List the endpoints under the margins
+# The result maps "corner check" to each endpoint's worst slack in ps, for every endpoint under its margin.
+proc endpoint_slacks {} {
+  global recover_setup_margin recover_hold_margin
+  set result {}
+  foreach corner {slow typical fast} {
+    foreach check {max min} margin [list $recover_setup_margin $recover_hold_margin] {
+      set slacks {}
+      foreach end [find_timing_paths -path_delay $check -scene $corner -group_path_count 10000000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack]} {
+          error "recover: an endpoint at $corner has no $check slack ($slack)"
+        }
+        if {$slack >= $margin} continue
+        set pin [get_full_name [get_property $end endpoint]]
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+          dict set slacks $pin $slack
+        }
+      }
+      dict set result "$corner $check" $slacks
+    }
+  }
+  return $result
+}
+
+# List the paths that miss their margin
+# A path must keep the margin at every corner, and one that the input layout already had under the margin must
+# not lose any slack. Nothing else is allowed for, so a 9.99 ps hold path fails against 10 ps.
+proc margin_misses {} {
+  global reference recover_setup_margin recover_hold_margin
+  set misses {}
+  dict for {key slacks} [endpoint_slacks] {
+    lassign $key corner check
+    set margin [expr {$check eq "max" ? $recover_setup_margin : $recover_hold_margin}]
+    dict for {pin slack} $slacks {
+      set floor $margin
+      if {[dict exists $reference $key $pin]} {
+        set floor [expr {min($margin, [dict get $reference $key $pin])}]
+      }
+      if {$slack < $floor} {
+        lappend misses [list $corner $check $pin $slack $floor]
+      }
+    }
+  }
+  return [lsort -real -index 3 $misses]
+}
+
+proc miss_line {miss} {
+  lassign $miss corner check pin slack floor
+  return [format "%-8s %-5s %8.3f ps against %8.3f ps  %s" $corner [dict get {max setup min hold} $check] $slack \
+    $floor $pin]
+}
+
+# Fill, check and save a layout
+# The router's own check counts what is left after filling, and the layout is saved before extraction.
+proc finish_layout {stage} {
+  global run_dir route_fill_cells design_signal_layers
+  filler_placement $route_fill_cells
+  check_placement -verbose
+  global_connect
+  check_supplies
+  set antennas [check_antennas -report_file $run_dir/reports/${stage}_antenna.rpt]
+  detailed_route -check_only -output_drc $run_dir/reports/${stage}_drc.rpt \
+    -bottom_routing_layer [lindex $design_signal_layers 0] -top_routing_layer [lindex $design_signal_layers 1]
+  set in [open $run_dir/reports/${stage}_drc.rpt]
+  set drc [regexp -all -line {^violation type} [read $in]]
+  close $in
+  report_step "$stage: antenna violations $antennas, router check violations $drc"
+  save_stage $stage
+  return [list antennas $antennas drc $drc]
+}
+
+# Time the layout on extracted wires
+proc time_layout {label} {
+  global platform_dir
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_constraints
+  set_propagated_clock [all_clocks]
+  return [corner_lines $label]
+}
+
+# Keep the ECO stage's layout, filled, in case the recovered one is worse
+set eco_checks [finish_layout recover_eco]
+if {[dict get $eco_checks antennas] > 0} {
+  error "recover: the input layout has [dict get $eco_checks antennas] antenna violations"
+}
+
+# Time the input layout
+# A corner without a timed path would pass every check below, so it stops the stage.
+set summary [time_layout input]
 set start_slacks [worst_slacks]
+dict for {corner checks} $start_slacks {
+  dict for {check slack} $checks {
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      error "recover: no timed $check path at the $corner corner (worst slack $slack)"
+    }
+  }
+}
 set start_limits [limit_count]
 report_step "limit violations: $start_limits"
+
+# Record the paths already under the margins
+set reference [endpoint_slacks]
+dict for {key slacks} $reference {
+  report_step "[dict size $slacks] endpoints under the margin before recovery, [lindex $key 1] at [lindex $key 0]"
+}
+remove_fillers
 
 # Find the repeaters
 # Only the cells that repair added count, named by it as a word and a number (rebuffer12, hold34, input5). The
@@ -102,18 +203,61 @@ foreach inst [[block] getInsts] {
 set repeaters [lsort -dictionary $repeaters]
 report_step "[llength $repeaters] repeaters, $clock_cells clock tree cells and $netlist_cells netlist cells left out"
 if {[llength $repeaters] == 0} {
-  error "recover: no repeater found in $run_dir/eco.odb"
+  error "recover: no repeater found in $input"
 }
 
 # Class the repeaters
 # Port buffers keep their master, because the slice's and top's port budgets hold their delays. A hold buffer may
 # change only where its own hold slack does not drop, so that no change eats into the hold margin it was put in for.
+# The cells between a port and its first register count as port cells too. At the slice they set the setup and hold
+# times that the top reads from the slice's views, where the update inputs have the least to spare.
+proc sequential_cell {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|fake|cse_slice)} [[$inst getMaster] getName]]
+}
+
+proc port_cone {} {
+  set cone [dict create]
+  set queue {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend queue [list $net [$bterm getIoType]]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net direction
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $cone [$inst getName]] || [sequential_cell $inst]} continue
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        dict set cone [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] INPUT]
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        dict set cone [$inst getName] 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend queue [list [$input getNet] OUTPUT]
+          }
+        }
+      }
+    }
+  }
+  return $cone
+}
+set port_cells [port_cone]
+report_step "[dict size $port_cells] cells between the ports and their first registers"
+
 proc repeater_class {name} {
+  global port_cells
+  if {[regexp {^(input|output)[0-9]+$} $name] || [dict exists $port_cells $name]} {
+    return port
+  }
   if {[regexp {^hold[0-9]+$} $name]} {
     return hold
-  }
-  if {[regexp {^(input|output)[0-9]+$} $name]} {
-    return port
   }
   return repair
 }
@@ -214,8 +358,6 @@ proc design_figures {} {
     utilization [expr {100.0 * $cell_area / $free_area}]]
 }
 
-set before [dict merge [repeater_figures $repeaters] [design_figures] [list slacks $start_slacks]]
-
 # Build the size and Vt ladders
 # Each rung is a kit master of the same function, and the Vt steps keep the footprint exactly.
 set ladders {}
@@ -288,11 +430,10 @@ proc pins_clear {slacks} {
 }
 
 proc swap_keeps_margins {before after class} {
-  global recover_slack_tolerance
   if {![pins_clear $after]} {
     return 0
   }
-  if {$class eq "hold" && [lindex $after end 1] < [lindex $before end 1] - $recover_slack_tolerance} {
+  if {$class eq "hold" && [lindex $after end 1] < [lindex $before end 1]} {
     return 0
   }
   return 1
@@ -318,20 +459,12 @@ proc watched_slacks {pins} {
 }
 
 # Judge a batch on every corner
-# The batch passes when no corner's worst slack falls below both its start and the margin, and no limit is newly
-# broken.
-proc batch_fault {{tolerance 0}} {
-  global start_slacks start_limits recover_setup_margin recover_hold_margin recover_slack_tolerance
-  set slacks [worst_slacks]
-  foreach corner {slow typical fast} {
-    foreach check {max min} margin [list $recover_setup_margin $recover_hold_margin] label {setup hold} {
-      set start [dict get $start_slacks $corner $check]
-      set floor [expr {min($margin, $start) - $recover_slack_tolerance - $tolerance}]
-      set slack [dict get $slacks $corner $check]
-      if {$slack < $floor} {
-        return [format "%s %s slack %.1f ps under %.1f ps" $corner $label $slack $floor]
-      }
-    }
+# The batch passes when no path misses its margin and no limit is newly broken.
+proc batch_fault {} {
+  global start_limits
+  set misses [margin_misses]
+  if {[llength $misses] > 0} {
+    return "[llength $misses] paths under the margin, worst [miss_line [lindex $misses 0]]"
   }
   set limits [limit_count]
   if {$limits > $start_limits} {
@@ -342,7 +475,7 @@ proc batch_fault {{tolerance 0}} {
 
 # Undo a batch from its last swap back until it holds
 proc settle_batch {batch} {
-  upvar frozen frozen
+  global frozen
   set undone 0
   set first_fault [batch_fault]
   set fault $first_fault
@@ -357,15 +490,10 @@ proc settle_batch {batch} {
   if {$undone > 0} {
     report_step "$undone swaps undone at the batch check: $first_fault"
   }
+  if {$fault ne ""} {
+    error "recover: the batch check still fails with every swap of the batch undone: $fault"
+  }
   return $undone
-}
-
-# Start incremental routing
-# It starts before any swap, so that it sees every changed net.
-global_route -start_incremental
-set original [dict create]
-foreach name $repeaters {
-  dict set original $name [[[[block] findInst $name] getMaster] getName]
 }
 
 # Keep the slew margin of placement repair
@@ -374,114 +502,126 @@ set slew_ceiling [expr {(1.0 - $repair_slew_margin / 100.0) * [sta::max_slew_che
 report_step [format "output slew held under %.1f ps" $slew_ceiling]
 
 # Swap the repeaters one step at a time
-# Each pass takes the repeaters with the widest margin first, tries the slower Vt and then the smaller size, and
-# keeps a swap only when the watched pins keep their margins and no limit is newly broken. A repeater that no step
-# suits is frozen.
-set frozen [dict create]
-set watched [dict create]
-for {set pass 1} {$pass <= $recover_passes} {incr pass} {
-  set order {}
-  foreach name $repeaters {
-    if {[dict exists $frozen $name] || [repeater_class $name] eq "port"} continue
-    set pin [output_pin $name]
-    set margin [expr {min([pin_slack $pin max] - $recover_setup_margin, [pin_slack $pin min] - $recover_hold_margin)}]
-    if {$margin < 0} {
-      dict set frozen $name 1
-      continue
-    }
-    lappend order [list $name $margin]
-  }
-  set order [lsort -real -decreasing -index 1 [lsort -dictionary -index 0 $order]]
-  set accepted 0
-  set batch {}
-  foreach entry $order {
-    set name [lindex $entry 0]
-    set inst [[block] findInst $name]
-    set current [[$inst getMaster] getName]
-    if {![dict exists $watched $name]} {
-      dict set watched $name [concat [watched_pins $name] [list [output_pin $name]]]
-    }
-    set pins [dict get $watched $name]
-    set kept 0
-    set slacks [watched_slacks $pins]
-    if {![pins_clear $slacks]} {
-      dict set frozen $name 1
-      continue
-    }
-    foreach next [next_masters $current] {
-      $inst swapMaster [find_master $next]
-      if {[swap_keeps_margins $slacks [watched_slacks $pins] [repeater_class $name]] &&
-          [output_slew $name] <= $slew_ceiling && [limit_count] <= $start_limits} {
-        lappend batch [list $name $current $next]
-        set kept 1
-        break
+# Each pass takes the repeaters with the widest margin first, tries the slower Vt and then, where sizes are allowed,
+# the smaller size, and keeps a swap only when the watched pins keep their margins and no limit is newly broken. A
+# repeater that no step suits is frozen for the rest of the phase.
+proc swap_repeaters {phase sizes} {
+  global repeaters recover_passes recover_batch recover_setup_margin recover_hold_margin watched frozen \
+    slew_ceiling start_limits
+  set frozen [dict create]
+  for {set pass 1} {$pass <= $recover_passes} {incr pass} {
+    set order {}
+    foreach name $repeaters {
+      if {[dict exists $frozen $name] || [repeater_class $name] eq "port"} continue
+      set pin [output_pin $name]
+      set margin [expr {min([pin_slack $pin max] - $recover_setup_margin, [pin_slack $pin min] - \
+        $recover_hold_margin)}]
+      if {$margin < 0} {
+        dict set frozen $name 1
+        continue
       }
-      $inst swapMaster [find_master $current]
+      lappend order [list $name $margin]
     }
-    if {!$kept} {
-      dict set frozen $name 1
-      continue
+    set order [lsort -real -decreasing -index 1 [lsort -dictionary -index 0 $order]]
+    set accepted 0
+    set batch {}
+    foreach entry $order {
+      set name [lindex $entry 0]
+      set inst [[block] findInst $name]
+      set current [[$inst getMaster] getName]
+      if {![dict exists $watched $name]} {
+        dict set watched $name [concat [watched_pins $name] [list [output_pin $name]]]
+      }
+      set pins [dict get $watched $name]
+      set kept 0
+      set slacks [watched_slacks $pins]
+      if {![pins_clear $slacks]} {
+        dict set frozen $name 1
+        continue
+      }
+      foreach next [next_masters $current] {
+        if {!$sizes && [base_name $next] ne [base_name $current]} continue
+        $inst swapMaster [find_master $next]
+        if {[swap_keeps_margins $slacks [watched_slacks $pins] [repeater_class $name]] &&
+            [output_slew $name] <= $slew_ceiling && [limit_count] <= $start_limits} {
+          lappend batch [list $name $current $next]
+          set kept 1
+          break
+        }
+        $inst swapMaster [find_master $current]
+      }
+      if {!$kept} {
+        dict set frozen $name 1
+        continue
+      }
+      incr accepted
+      if {[llength $batch] >= $recover_batch} {
+        incr accepted -[settle_batch $batch]
+        set batch {}
+      }
     }
-    incr accepted
-    if {[llength $batch] >= $recover_batch} {
-      incr accepted -[settle_batch $batch]
-      set batch {}
-    }
-  }
-  incr accepted -[settle_batch $batch]
-  report_step "pass $pass: $accepted swaps kept, [dict size $frozen] repeaters frozen"
-  if {$accepted == 0} break
-}
-
-# List the changes
-set lines {}
-set resized {}
-set resized_names [dict create]
-set retimed 0
-foreach name $repeaters {
-  set old [dict get $original $name]
-  set inst [[block] findInst $name]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
-  set kind vt
-  if {[base_name $old] ne [base_name $new]} {
-    set kind size
-    lappend resized $inst
-    dict set resized_names $name 1
-  }
-  incr retimed
-  set pin [output_pin $name]
-  lappend lines [format "%-6s %-16s %-22s from %-22s setup %8.1f ps, hold %8.1f ps" $kind $name $new $old \
-    [pin_slack $pin max] [pin_slack $pin min]]
-}
-set out [open $run_dir/reports/recover_changes.txt w]
-puts $out [join $lines \n]
-close $out
-report_step "$retimed repeaters changed, [llength $resized] of them in size, listed in reports/recover_changes.txt"
-
-# Legalize the resized cells
-# Only they may move, as every other placed cell is locked.
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    incr accepted -[settle_batch $batch]
+    report_step "$phase pass $pass: $accepted swaps kept, [dict size $frozen] repeaters frozen"
+    if {$accepted == 0} break
   }
 }
-if {[llength $resized] > 0} {
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Route the resized cells' nets again
-# A Vt swap keeps every pin shape, so its wires stay. A new size moves the pins, and the nets on the cell lose their
-# wires so that the router rebuilds them.
-if {[llength $resized] > 0} {
+proc current_masters {} {
+  global repeaters
+  set masters [dict create]
+  foreach name $repeaters {
+    dict set masters $name [[[[block] findInst $name] getMaster] getName]
+  }
+  return $masters
+}
+
+# List the repeaters whose master differs
+proc changed_cells {from to} {
+  set changed {}
+  dict for {name old} $from {
+    if {[dict get $to $name] ne $old} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc resized_cells {names from to} {
+  return [lmap name $names {
+    if {[base_name [dict get $from $name]] ne [base_name [dict get $to $name]]} {set name} else continue
+  }]
+}
+
+# Legalize and route the given cells again
+# Only these cells may move, as every other placed cell is locked. A Vt swap keeps every pin shape, so its wires
+# stay. A new size moves the pins, and the nets on the cell lose their wires so that the router rebuilds them.
+proc route_cells {names label} {
+  global run_dir design_signal_layers
+  set insts [lmap name $names {[block] findInst $name}]
+  set movable [dict create]
+  foreach name $names {
+    dict set movable $name 1
+  }
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $insts] > 0} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  if {[llength $insts] == 0} {
+    global_route -end_incremental
+    return 0
+  }
   set nets [dict create]
-  foreach inst $resized {
+  foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -489,88 +629,303 @@ if {[llength $resized] > 0} {
       }
     }
   }
-  set nets [dict keys $nets]
-  foreach net $nets {
+  foreach net [dict keys $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  report_step "[llength $nets] nets to route again"
+  report_step "$label: [dict size $nets] nets to route again"
   global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_recover.rpt
-  detailed_route -output_drc $run_dir/reports/recover_drc.rpt -bottom_routing_layer [lindex $design_signal_layers 0] \
-    -top_routing_layer [lindex $design_signal_layers 1] -verbose 1
-  set in [open $run_dir/reports/recover_drc.rpt]
+  detailed_route -output_drc $run_dir/reports/recover_route_drc.rpt \
+    -bottom_routing_layer [lindex $design_signal_layers 0] -top_routing_layer [lindex $design_signal_layers 1] -verbose 1
+  set in [open $run_dir/reports/recover_route_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $in]]
   close $in
-} else {
-  global_route -end_incremental
-  set violations 0
+  report_step "$label: router violations $violations"
+  return $violations
 }
-report_step "router violations: $violations"
-if {$violations > 0} {
-  write_db $run_dir/recover_failed.odb
-  error "recover: $violations router violations left, see reports/recover_drc.rpt and recover_failed.odb"
-}
-global_connect
-check_supplies
-save_stage recover
 
-# Time every corner on the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-read_constraints
-set_propagated_clock [all_clocks]
-lappend summary {*}[corner_lines recover]
-set end_limits [limit_count]
-set after [dict merge [repeater_figures $repeaters] [design_figures] [list slacks [worst_slacks]]]
-report_checks -path_delay max -corner slow -group_path_count $report_path_count -digits 1 \
-  > $run_dir/reports/recover_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $run_dir/reports/recover_hold.rpt
+# Sum a layout's figures
+proc layout_figures {masters} {
+  global repeaters original
+  set changed [changed_cells $original $masters]
+  return [dict merge [repeater_figures $repeaters] [design_figures] [list slacks [worst_slacks] \
+    limits [limit_count] changed [llength $changed] resized [llength [resized_cells $changed $original $masters]]]]
+}
+
+# Judge a layout against the input
+# Any target that is worse than in the input layout fails it: a path under its margin, the router's violations,
+# limit violations or the utilization.
+proc layout_faults {figures checks violations misses} {
+  global before eco_checks
+  set faults {}
+  if {[llength $misses] > 0} {
+    lappend faults "[llength $misses] paths under the margin, listed in reports/recover_misses.txt"
+  }
+  if {$violations > 0} {
+    lappend faults "$violations router violations, see reports/recover_route_drc.rpt"
+  }
+  foreach {key label} {drc "router check violations" antennas "antenna violations"} {
+    if {[dict get $checks $key] > [dict get $eco_checks $key]} {
+      lappend faults "[dict get $checks $key] $label against [dict get $eco_checks $key]"
+    }
+  }
+  if {[dict get $figures limits] > [dict get $before limits]} {
+    lappend faults "[dict get $figures limits] limit violations against [dict get $before limits]"
+  }
+  if {[dict get $figures utilization] > [dict get $before utilization]} {
+    lappend faults [format "utilization %.2f%% against %.2f%%" [dict get $figures utilization] \
+      [dict get $before utilization]]
+  }
+  return $faults
+}
+
+# Report the worst paths
+proc write_path_reports {} {
+  global run_dir report_path_count
+  report_checks -path_delay max -corner slow -group_path_count $report_path_count -digits 1 \
+    > $run_dir/reports/recover_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $run_dir/reports/recover_hold.rpt
+}
+
+set original [current_masters]
+set before [dict merge [repeater_figures $repeaters] [design_figures] [list slacks $start_slacks \
+  limits $start_limits changed 0 resized 0]]
+set watched [dict create]
+set miss_lines {}
+
+# Swap Vt
+# The Vt swaps come first and are checked on their own. They keep every wire, so their layout stands in for the
+# input if the size swaps fail.
+swap_repeaters vt 0
+set vt_masters [current_masters]
+report_step "[llength [changed_cells $original $vt_masters]] repeaters swapped to a slower Vt"
+
+# Check the Vt swaps
+set vt_checks [finish_layout recover_vt]
+lappend summary {*}[time_layout vt]
+
+# Let a test case change the settings of the check
+# make recover-bad raises a margin here, after the swaps, to show that the check below fails.
+if {[info exists ::env(RECOVER_CASE)]} {
+  report_step "reading the test case $::env(RECOVER_CASE)"
+  source $::env(RECOVER_CASE)
+}
+
+set vt_misses [margin_misses]
+report_step "margin check, Vt swaps: [llength $vt_misses] paths under the margin"
+set vt_figures [layout_figures $vt_masters]
+set vt_faults [layout_faults $vt_figures $vt_checks 0 $vt_misses]
+write_path_reports
+lappend miss_lines {*}[lmap miss $vt_misses {concat vt [miss_line $miss]}]
+
+# Find the cell nearest to a pin
+proc pin_location {name} {
+  set inst [[block] findInst [regsub {/[^/]+$} $name {}]]
+  set box [expr {$inst ne "NULL" ? [$inst getBBox] : [[[block] findBTerm $name] getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_cell {names pin} {
+  lassign [pin_location $pin] x y
+  set best ""
+  set best_distance Inf
+  foreach name $names {
+    set box [[[block] findInst $name] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Pick the swaps to take back for a missed path
+# These are the swapped cells that drive or load a net of the path. A path with none on it was moved by new wires,
+# so the resized cell nearest its end is taken.
+proc swaps_near {miss swapped} {
+  lassign $miss corner check pin
+  set object [sta::find_pin $pin]
+  if {$object eq "NULL"} {
+    error "recover: the endpoint $pin is not in the netlist"
+  }
+  set near [dict create]
+  foreach end [find_timing_paths -to $object -path_delay $check -scene $corner -endpoint_path_count 1 \
+      -group_path_count 1] {
+    foreach point [get_property $end points] {
+      set name [get_full_name [get_property $point pin]]
+      set inst [[block] findInst [regsub {/[^/]+$} $name {}]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [regsub {^.*/} $name {}]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
+        if {[dict exists $swapped [[$other getInst] getName]]} {
+          dict set near [[$other getInst] getName] 1
+        }
+      }
+    }
+  }
+  if {[dict size $near] > 0} {
+    return [dict keys $near]
+  }
+  return [nearest_cell [dict keys $swapped] $pin]
+}
+
+# Swap sizes
+# Only a clean Vt layout goes on to the sizes.
+set size_run [expr {[llength $vt_faults] == 0}]
+if {$size_run} {
+  remove_fillers
+  global_route -start_incremental
+  swap_repeaters size 1
+  set size_masters [current_masters]
+  set resized [resized_cells [changed_cells $vt_masters $size_masters] $vt_masters $size_masters]
+  report_step "[llength [changed_cells $vt_masters $size_masters]] more repeaters swapped, [llength $resized] of them\
+    in size"
+  set violations [route_cells $resized size]
+  set size_checks [finish_layout recover_size]
+  lappend summary {*}[time_layout size]
+  set misses [margin_misses]
+  report_step "margin check, size swaps: [llength $misses] paths under the margin"
+}
+
+# Take back the swaps near each missed path
+# The changed nets are routed, extracted and timed again. Misses left after the last round fail the size swaps.
+set undo_lines {}
+for {set round 1} {$size_run && $round <= $recover_undo_rounds && [llength $misses] > 0 && $violations == 0} \
+    {incr round} {
+  set size_masters [current_masters]
+  set swapped [dict create]
+  foreach name [resized_cells [changed_cells $vt_masters $size_masters] $vt_masters $size_masters] {
+    dict set swapped $name 1
+  }
+  if {[dict size $swapped] == 0} break
+  set undo [dict create]
+  foreach miss $misses {
+    foreach name [swaps_near $miss $swapped] {
+      if {![dict exists $undo $name]} {
+        dict set undo $name 1
+        lappend undo_lines [format "round %d  %-16s %-22s back to %-22s for %s" $round $name \
+          [dict get $size_masters $name] [dict get $vt_masters $name] [miss_line $miss]]
+      }
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach name [dict keys $undo] {
+    [[block] findInst $name] swapMaster [find_master [dict get $vt_masters $name]]
+  }
+  report_step "undo round $round: [dict size $undo] size swaps taken back"
+  set violations [route_cells [dict keys $undo] "undo round $round"]
+  set size_checks [finish_layout recover_size]
+  lappend summary {*}[time_layout "undo $round"]
+  set misses [margin_misses]
+  report_step "margin check, round $round: [llength $misses] paths under the margin"
+}
+if {$size_run} {
+  set size_masters [current_masters]
+  set size_figures [layout_figures $size_masters]
+  set size_faults [layout_faults $size_figures $size_checks $violations $misses]
+  lappend miss_lines {*}[lmap miss $misses {concat size [miss_line $miss]}]
+  write_path_reports
+}
+set out [open $run_dir/reports/recover_undo.txt w]
+puts $out [join $undo_lines \n]
+close $out
+set out [open $run_dir/reports/recover_misses.txt w]
+puts $out [join $miss_lines \n]
+close $out
+
+# Choose the final layout
+# The size swaps go on if they fault nothing, else the Vt swaps, else the input layout. A layout that changes no
+# repeater is not taken.
+if {$size_run && [llength $size_faults] == 0 && [dict get $size_figures changed] > 0} {
+  set kept recover_size
+  set masters $size_masters
+  set choice "final layout: Vt and size swaps, every path keeps its margin or its input slack"
+} elseif {[llength $vt_faults] == 0 && [dict get $vt_figures changed] > 0} {
+  set kept recover_vt
+  set masters $vt_masters
+  set choice "final layout: Vt swaps only, every path keeps its margin or its input slack"
+  if {$size_run} {
+    append choice "; the size swaps failed: [join $size_faults {, }]"
+  }
+} else {
+  set kept recover_eco
+  set masters $original
+  set reasons [expr {[llength $vt_faults] > 0 ? $vt_faults : [list "no repeater changed"]}]
+  set choice "final layout: [file tail $input] kept, recovery failed: [join $reasons {, }]"
+}
+
+# Hand on the chosen layout
+# The other candidates stay for study as recover_*.odb.
+foreach suffix {odb def} {
+  file rename -force $run_dir/$kept.$suffix $run_dir/recover.$suffix
+}
+report_step $choice
+puts "stage output: $run_dir/recover.odb"
+
+# List the changes
+set lines {}
+foreach name [changed_cells $original $masters] {
+  set kind [expr {[base_name [dict get $original $name]] eq [base_name [dict get $masters $name]] ? "vt" : "size"}]
+  lappend lines [format "%-6s %-16s %-22s from %s" $kind $name [dict get $masters $name] [dict get $original $name]]
+}
+set out [open $run_dir/reports/recover_changes.txt w]
+puts $out [join $lines \n]
+close $out
+report_step "[llength $lines] repeaters changed in the final layout, listed in reports/recover_changes.txt"
 
 # Write the summary
 set rows {
-  count "repeaters" %d 1
-  rvt "  on RVT" %d 1
-  lvt "  on LVT" %d 1
-  slvt "  on SLVT" %d 1
-  area "repeater area (um2)" %.2f 1
-  leakage "repeater leakage, typical (uW)" %.3f 1
-  cell_leakage "standard-cell leakage, typical (uW)" %.3f 1
-  cell_power "standard-cell power, typical (mW)" %.3f 1
-  power "total power, typical (mW)" %.3f 1
-  cell_area "standard-cell area (um2)" %.1f 1
-  utilization "utilization, core less macros (%)" %.2f 1
+  changed "repeaters changed" %d
+  resized "  of them in size" %d
+  count "repeaters" %d
+  rvt "  on RVT" %d
+  lvt "  on LVT" %d
+  slvt "  on SLVT" %d
+  area "repeater area (um2)" %.2f
+  leakage "repeater leakage, typical (uW)" %.3f
+  cell_leakage "standard-cell leakage, typical (uW)" %.3f
+  cell_power "standard-cell power, typical (mW)" %.3f
+  power "total power, typical (mW)" %.3f
+  cell_area "standard-cell area (um2)" %.1f
+  utilization "utilization, core less macros (%)" %.2f
+  limits "limit violations" %d
 }
-set table [list [format "%-40s %12s %12s %12s" figure before after change]]
-foreach {key label form scale} $rows {
-  set old [dict get $before $key]
-  set new [dict get $after $key]
-  set change [expr {$old == 0 ? "" : [format "%+.1f%%" [expr {100.0 * ($new - $old) / $old}]]}]
-  lappend table [format "%-40s %12s %12s %12s" $label [format $form $old] [format $form $new] $change]
+set columns [list $before $vt_figures]
+set header [list figure input "Vt swaps"]
+if {$size_run} {
+  lappend columns $size_figures
+  lappend header "Vt and size"
+}
+set row_format "%-40s[string repeat { %14s} [llength $columns]]"
+set table [list [format $row_format {*}$header]]
+foreach {key label form} $rows {
+  lappend table [format $row_format $label {*}[lmap figures $columns {format $form [dict get $figures $key]}]]
 }
 foreach corner {slow typical fast} {
   foreach check {max min} label {setup hold} {
-    set old [dict get $before slacks $corner $check]
-    set new [dict get $after slacks $corner $check]
-    lappend table [format "%-40s %12.1f %12.1f %+12.1f" "worst $label slack, $corner (ps)" $old $new \
-      [expr {$new - $old}]]
+    lappend table [format $row_format "worst $label slack, $corner (ps)" \
+      {*}[lmap figures $columns {format %.1f [dict get $figures slacks $corner $check]}]]
   }
 }
-lappend table [format "%-40s %12d %12d" "limit violations" $start_limits $end_limits]
-set fault [batch_fault $recover_route_tolerance]
+set checks_list [list $eco_checks $vt_checks]
+if {$size_run} {
+  lappend checks_list $size_checks
+}
+foreach {key label} {drc "router check violations" antennas "antenna violations"} {
+  lappend table [format $row_format $label {*}[lmap checks $checks_list {dict get $checks $key}]]
+}
 lappend summary "" {*}$table "" \
-  "margins: setup $recover_setup_margin ps, hold $recover_hold_margin ps at every corner, guard\
-  $recover_route_guard ps, routed tolerance $recover_route_tolerance ps" \
-  "$retimed repeaters changed ([llength $resized] in size), [llength $repeaters] examined, router violations\
-  $violations" "routed check: [expr {$fault eq "" ? "margins kept" : $fault}]"
+  "margins: setup $recover_setup_margin ps, hold $recover_hold_margin ps at every corner, guard $recover_route_guard\
+  ps on the swaps" \
+  "margin check: Vt swaps [llength $vt_misses] paths under the margin, [expr {$size_run ? "size swaps\
+  [llength $misses] with [llength $undo_lines] swaps taken back" : "size swaps not run"}]" \
+  $choice
 set out [open $run_dir/reports/recover_summary.txt w]
 puts $out [join $summary \n]
 close $out
 puts [join $summary \n]
-
-# Hold back a layout that broke a margin
-if {$fault ne ""} {
-  foreach suffix {odb def} {
-    file rename -force $run_dir/recover.$suffix $run_dir/recover_failed.$suffix
-  }
-  error "recover: $fault on the routed wires, see reports/recover_setup.rpt and recover_failed.odb"
-}

@@ -1,0 +1,176 @@
+Repeater recovery in the final layout
+=====================================
+
+Repeater recovery is now the last layout stage at both levels. It reads the ECO stage's routed layout (``eco.odb``),
+swaps the repeaters that repair added to a slower Vt and then to a smaller size, and writes ``recover.odb``, filled
+and checked. ``final.odb`` and ``final.def`` are copies of it, so the GDS, the extracted netlist and parasitics, the
+slice's views and the top built against them all come from the layout that recovery hands on. Buffers and
+inverters on clock nets, the netlist's own cells and the port buffers are never swapped. As in Repeater Optimization
+Methodologies for Custom CPU Designs, Chapter 4, a change is kept only where every corner keeps its margin.
+
+How the stage decides
+---------------------
+
+You run the stage with ``make slice-recover`` or ``make top-recover``, and every target that needs ``final.odb``
+runs it too. The Vt swaps come first. They keep every wire, so their layout is extracted with the same parasitics on
+which the swaps were judged. The size swaps follow on a clean Vt layout. Their cells are legalized, the nets on them
+are routed again, and the layout is filled, extracted and timed.
+
+Each layout is timed on its extracted wires at SS, TT and FF, one scene per corner, and every endpoint is held to
+its margin with no tolerance:
+
+=============================================== ==========================================================
+Endpoint in ``eco.odb``                         Passes in the recovered layout when
+=============================================== ==========================================================
+At or above 10 ps, setup or hold, any corner    its slack is at least 10 ps at that corner
+Under 10 ps at a corner                         it loses no slack at that corner
+=============================================== ==========================================================
+
+When the routed size swaps put a path under its margin, the stage takes back the size swaps that drive or load a
+net of the path, or, if there are none, the resized cell nearest the path's end. It routes, extracts and checks
+again, for at most ``recover_undo_rounds`` rounds (4). The stage then hands on the first of these layouts that is no
+worse than ``eco.odb`` on any target: the Vt and size swaps, the Vt swaps alone, or ``eco.odb`` itself. A layout is
+worse when a path misses, the router leaves violations, its own check or the antenna check finds more than in
+``eco.odb``, slew, capacitance or fanout violations rise, or the utilization rises. The line of
+``reports/recover_summary.txt`` that starts with ``final layout:`` names the choice and the reason, and make prints it
+when it copies the final layout.
+
+================================= ===========================================================================
+File in the level's build folder  Contents
+================================= ===========================================================================
+``recover.odb``, ``recover.def``  The layout handed on, with fill
+``recover_vt.odb``,               Candidates not handed on, kept for study
+``recover_size.odb``,
+``recover_eco.odb``
+``reports/recover_summary.txt``   Timing of every layout at every corner, figures, the choice
+``reports/recover_changes.txt``   Every repeater changed in the final layout, with its old master
+``reports/recover_misses.txt``    The paths under their margin, with the slack they had to keep
+``reports/recover_undo.txt``      The size swaps taken back, round by round, with the path each was for
+================================= ===========================================================================
+
+Results
+-------
+
+All four configurations were recovered from the ECO layouts of the signed-off builds (runs/closure.rst) with the
+stage as it stands here. The slices ran first. Their views were written again from the recovered layouts, and each top's ``eco.odb``
+was then recovered against them. The "ECO" columns are the stage's own timing of ``eco.odb`` with fill, and the
+"final" columns the layout handed on, both from ``reports/recover_summary.txt`` in the recovery build's folders
+``cse_slice-base``, ``cse_slice-varlen``, ``cse_top-base`` and ``cse_top-varlen``. Leakage is the stage's figure at
+the typical corner. Slacks are worst slacks in ps at SS / TT / FF.
+
+=================================== =============== =============== =============== ===============
+Slice                               ``base`` ECO    ``base`` final  ``varlen`` ECO  ``varlen`` final
+=================================== =============== =============== =============== ===============
+Swaps handed on                     \-              Vt only         \-              Vt and size
+Repeaters changed (in size)         \-              272 (0)         \-              1,347 (1,172)
+Repeater area (um2)                 333.68          333.68          324.58          287.50
+Repeater leakage (uW)               1.252           0.430           4.007           0.349
+Standard-cell leakage (uW)          21.484          20.662          30.961          27.303
+Routed utilization                  55.4%           55.4%           57.8%           57.4%
+Setup, SS / TT / FF                 30.0 / 179.9 /  16.1 / 179.9 /  49.4 / 183.0 /  11.8 / 182.0 /
+                                    231.0           231.0           232.9           232.3
+Hold, SS / TT / FF                  16.5 / 16.4 /   16.5 / 16.4 /   32.1 / 19.9 /   31.6 / 19.9 /
+                                    10.0            10.0            11.6            11.7
+=================================== =============== =============== =============== ===============
+
+=================================== =============== =============== =============== ===============
+Top                                 ``base`` ECO    ``base`` final  ``varlen`` ECO  ``varlen`` final
+=================================== =============== =============== =============== ===============
+Swaps handed on                     \-              Vt only         \-              Vt only
+Repeaters changed (in size)         \-              2,226 (0)       \-              2,011 (0)
+Repeater area (um2)                 1,519.34        1,519.34        1,520.90        1,520.90
+Repeater leakage (uW)               23.393          6.396           19.447          6.064
+Standard-cell leakage (uW)          48.311          31.314          45.594          32.211
+Setup, SS / TT / FF                 24.1 / 145.8 /  15.1 / 145.8 /  17.9 / 148.1 /  15.1 / 148.1 /
+                                    211.0           211.0           212.2           212.2
+Hold, SS / TT / FF                  21.4 / 10.4 /   21.4 / 10.4 /   15.4 / 12.4 /   15.4 / 12.4 /
+                                    3.6             3.6             5.7             5.7
+=================================== =============== =============== =============== ===============
+
+The routed utilization is ``make slice-utilization`` on ``final.odb``: the sign-off build's figures before, the
+recovery build's after. Standard-cell power of the whole design at full load and idle is ``make idle-power``, before
+in the sign-off build's ``checks-base/power`` and ``checks-varlen/power`` (runs/closure.rst), after in the same
+folders of the recovery build:
+
+=================================== =============== =============== =============== ===============
+Whole design, typical corner        ``base`` before ``base`` after  ``varlen``      ``varlen``
+                                                                    before          after
+=================================== =============== =============== =============== ===============
+Standard cells at full load (mW)    34.883          34.825          35.787          35.546
+Standard cells idle (mW)            5.249           5.209           6.254           6.190
+Idle against full load              15.05%          14.96%          17.48%          17.41%
+=================================== =============== =============== =============== ===============
+
+``make flat-timing`` passed on the recovered builds in both modes at SS, TT and FF (folders ``checks-base/flat`` and
+``checks-varlen/flat``). Flat setup at SS fell from +30.0 to +15.1 ps in ``base`` and from +28.5 to +11.8 ps in
+``varlen``, and flat hold at FF stayed at +3.6 and +5.7 ps.
+
+With the ``base`` recovery the idle check passes, by 0.04 points. The ``varlen`` miss stays open in these builds,
+whose clock trees are the signed-off ones. Its cause is the ungated clock trunk (runs/idle-power.rst), which
+recovery never touches.
+
+Note that the top's "ECO" columns are ``eco.odb`` of the signed-off top timed against the recovered slice's views.
+For ``varlen`` those views cost the top 3.5 ps of setup at SS before any swap (21.4 ps in the sign-off build's ECO
+stage, 17.9 ps here). The recovered slices take more time to their ports, and the worst flat path from a slice to
+the top fell from 89.5 to 22.1 ps.
+
+Where the size swaps failed
+---------------------------
+
+The size swaps were handed on only in ``cse_slice-varlen``. In the other three the check rejected them after four
+rounds of taking swaps back, and the Vt layout went on:
+
+============================ ============================================ =================== ==============
+Level                        Worst miss after the last round              Slack to keep       Misses left
+============================ ============================================ =================== ==============
+``cse_slice-base``           hold at FF into ``open_row[192]`` (SI),      9.997 ps            1
+                             9.684 ps
+``cse_top-base``             setup at SS into                             10 ps               24
+                             ``g_column[3].wdata_q[22]``, -3.247 ps
+``cse_top-varlen``           hold at FF into ``g_entry[8].word_q[81]``    8.794 ps            13
+                             (SI), 5.898 ps
+============================ ============================================ =================== ==============
+
+None of these paths runs through a resized cell. Each lost its slack to wires that the size swaps moved near it:
+
+* In the slice the path is a scan link that ``eco.odb`` already held at 9.997 ps, under the margin. The new wires
+  changed the capacitance of the clock nets from ``clk`` down to both leaves, by up to 1.0 fF a net. The launch
+  clock came 0.9 ps earlier and the capture clock 0.6 ps earlier, and the link lost 0.31 ps.
+* The path at the top is a chain of 15 repeaters whose own wires did not move. New wires beside them added 0.3 to
+  1.6 fF to most of its nets, and it fell from 16.7 ps in the Vt layout to -3.2 ps.
+* In ``cse_top-varlen`` the path is a scan link through two hold buffers. The gated clock net above the capture
+  flop gained 1.3 fF, and the capture clock came 2.2 ps later.
+
+Taking back the nearest size swap routes its nets once more, but they do not return to the wires of ``eco.odb``.
+The four rounds took the misses at the top from 34 to 24 in ``base`` and from 14 to 13 in ``varlen``, and left the
+slice's one miss. Of the misses left at the top, 22 in ``base`` and 10 in ``varlen`` are hold at FF on endpoints
+that ``eco.odb`` already had under 10 ps (48 and 24 such endpoints), which fail on any loss at all. Size swaps at
+the top cannot pass while those endpoints stay under the margin, so the ECO stage would first have to repair hold
+there to 10 ps.
+
+Check on a bad input
+--------------------
+
+``make recover-bad`` runs the stage on the slice's ``eco.odb`` with tests/cases/recover_bad.tcl. After the Vt swaps
+the case raises the setup margin to the whole ps above the layout's worst setup slack at SS, plus 1 ps. The check
+must fail and the stage must keep ``eco.odb``. On the ``base`` slice it did:
+
+.. code-block:: text
+
+   recover-bad: setup margin raised to 18 ps, above the layout's worst setup slack of 16.1 ps at the slow corner
+   margin check, Vt swaps: 1 paths under the margin
+   final layout: eco.odb kept, recovery failed: 1 paths under the margin, listed in reports/recover_misses.txt
+   recover-bad: the check failed as it must
+
+Its first run stopped on an error in the summary, and the target reported it as a failure, not a pass.
+
+Not checked
+-----------
+
+The sign-off command was not run on the recovered layouts, so DRC and LVS by its decks, IR drop and the gate-level
+bench are open for them. The router's own check and the antenna check found no violation in any layout handed on.
+Each top was recovered from the signed-off top's ``eco.odb``, which was placed and routed against the slice's
+signed-off views. The recovered slices' LEF abstracts are the same as the signed-off ones and as views/cse_slice.lef,
+apart from the header line, so only their timing views changed. A top placed and routed again against the recovered views was not built. The project's checks of
+cells, scan shift and reset were not run again, and the netlists were not proven equal to the RTL again. Every swap
+keeps the cell's function.
