@@ -35,39 +35,27 @@
     "sync": true
   },
   "bench": {
-    "top": "tb_cse",
+    "top": "tb_slice",
     "files": [
-      "rtl/cse_reset_sync.sv",
-      "rtl/cse_cfg_rx.sv",
-      "rtl/cse_cfg_tx.sv",
-      "rtl/cse_snap_bcast.sv",
-      "rtl/cse_merge_node.sv",
-      "rtl/cse_crc32.sv",
-      "rtl/cse_framer.sv",
-      "rtl/cse_export_fifo.sv",
-      "rtl/cse_export_port.sv",
-      "rtl/cse_top.sv",
       "tb/cse_ref_pkg.sv",
-      "tb/tb_cse.sv"
+      "tb/tb_slice.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=pipeline",
+      "+test=registers",
       "+test=freeze",
+      "+test=pipeline",
       "+test=threshold",
-      "+test=config",
-      "+test=merge",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_export",
-      "+test=reset_core +seed=2",
-      "+test=reset_export +seed=3",
-      "+test=registers"
+      "+test=drain",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

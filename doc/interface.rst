@@ -373,9 +373,12 @@ Port                           Dir    Meaning
 ``drain_last``                 out    Last beat of the slice frame
 ============================== ====== ==============================================================================
 
+After a reset, ``upd_ready`` rises two cycles after ``sweep_busy`` falls.
+
 Register addresses: ``cfg_addr[9]`` = 0 selects a threshold, with ``cfg_addr[5:2]`` the class, ``cfg_addr[1]`` the kind
 (0 bytes, 1 packets) and ``cfg_addr[0]`` the half (0 bits 31:0, 1 bits 63:32). ``cfg_addr[9]`` = 1 selects the class
-map entry ``cfg_addr[7:0]``, whose class is in ``cfg_wdata[3:0]`` and ``cfg_rdata[3:0]``. Addresses outside these
+map entry ``cfg_addr[7:0]``, whose class is in ``cfg_wdata[3:0]`` and ``cfg_rdata[3:0]``. A threshold address has
+``cfg_addr[8:6]`` at zero and a class map address has ``cfg_addr[8]`` at zero. Addresses outside these
 return zero and ignore writes; the top never sends them.
 
 A slice frame is a descriptor beat followed by the frame's payload beats, with ``drain_last`` on the last payload beat.
