@@ -81,7 +81,7 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	  failed="$$failed cse_top-$(REVISION)"; \
 	$(MAKE) slice-extract top-extract || exit 1; \
 	$(MAKE) -k checks flat-timing flat-timing-bad idle-power idle-power-bad slice-utilization hold-buffers \
-	  CHECK_STAGE=final || failed="$$failed checks-$(REVISION)"; \
+	  recover-bad CHECK_STAGE=final || failed="$$failed checks-$(REVISION)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(REVISION) passed at both levels with the project's checks"
 
