@@ -101,3 +101,33 @@ F4    serious  The staging drain used the macro's output in     Each row is held
 F5    minor    Top hold at FF was +4.1 ps, with no record of    The worst hold paths at the top are listed   runs/closure.rst, Top hold
                which paths bound it                             by class
 ===== ======== ================================================ ============================================ ================================================
+
+Findings on the closure of both revisions
+-----------------------------------------
+
+Both revisions, as signed off at commit 1d7aebc, were read once more with the project's checks and the sign-off's
+release bars. Each finding was answered by a fix and a run.
+
+===== ======== ================================================ ============================================ ================================================
+Id    Severity Failing case                                     Fix                                          Covered by
+===== ======== ================================================ ============================================ ================================================
+F6    minor    The global routes read the top's update ports 40 The route stage prices the global routes     runs/top-route-rc.rst (update inputs 48 ps short
+               to 55 ps worse than extraction, and the top's    with layer values fitted to extraction, and  before and 9 ps after, on average)
+               stop on a setup miss there had been raised to 70 the stop is 45 ps.
+               ps                                               scripts/correlate_parasitics.tcl compares
+                                                                the two path by path
+F7    serious  Idle standard-cell power was 15.05% and 17.48%   The slice gathers its root-clock gates,      ``make idle-power`` on the final layouts, ``make
+               of full load against 15%, because each slice's   moves each gate's own buffers behind it and  clock-trunk`` at the clock-tree stage, and
+               ungated trunk had grown to 46 buffers            sizes the trunk down. The top aligns the     runs/idle-power.rst with every attempt
+                                                                slices' clocks with its registers
+F8    serious  At a release the slice's mutant check counts     tb/tb_slice.sv, a self-checking bench of the ``mutants`` of both slice configurations under
+               only the design's own bench, the top's, which    slice alone written from the interface and   ``--release`` (runs/mutants.rst)
+               caught 25 of the slice's 30 draws                the model, is the slice's design bench
+F9    minor    Repeater recovery ran after routing, but the     The recovered layout is the final layout,    ``make recover-bad``, runs/recovery.rst and the
+               final layout came from the ECO stage, so its     judged on extracted timing with no           sign-off of all four configurations
+               savings were never signed off                    tolerance. Cells between ports and their
+                                                                first registers keep their masters
+F10   minor    The slice's abstract was not committed, and make views/cse_slice.lef is committed and checked ``rebuilt`` in both slice configurations
+               pin-files would have rewritten the pin contract  with [[rebuilt]]. The pin files stay frozen,
+               from the current netlists                        and the target is removed
+===== ======== ================================================ ============================================ ================================================

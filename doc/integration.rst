@@ -31,6 +31,11 @@ File                                        Contents
 ``manifest.txt``                            Commit, notes and checksums
 =========================================== ==============================================================================
 
+Every view is written from the final layouts, which the repeater recovery stage hands on after routing and the ECO
+stage. The slice's abstract is also committed as ``views/cse_slice.lef``, and the sign-off of each revision checks
+that the abstract it builds is the same file. A delivery of release 1.0 holds the 31 files above for each revision,
+and runs/release-1.0.rst lists the manifests of the release build.
+
 The top's netlist instantiates ``cse_slice`` eight times, so a flat analysis reads both netlists and both levels'
 parasitics. The kit has one extraction rules file, so the three SPEF files of a level are the same extraction under
 three names, as the manifest notes.
@@ -64,7 +69,8 @@ South     M5      ``updK_*`` of slices 4 to 7, in the same way
 ========= ======= ====================================================================================================
 
 Every pin's name, layer and shape is in the pin file ``views/cse_top.pins`` (and the slice's in
-``views/cse_slice.pins``). Both revisions place their pins from these files, so the pins and the outline do not change
+``views/cse_slice.pins``). scripts/write_pins.tcl wrote both from the base floorplans of commit c44b704, and no target
+writes them again. Both revisions place their pins from these files, so the pins and the outline do not change
 with the revision. ``make compare-pins`` checks this on the final layouts of both revisions.
 
 Clocks

@@ -75,6 +75,24 @@ of 1d7aebc: PASS (flat setup
 -2.3 ps)
 cse_top-base, ECO setup to 10 ps, sign-off     +15.3      0         +2.6      none       0            5,282     `closure.rst`_
 075eecd: PASS (flat +30.0 ps)
+cse_top-base, layer values        global route +3.7       0         +9.1      none       0            \-        `top-route-rc.rst`_
+fitted to extraction (from the
+1d7aebc clock tree)
+cse_top-varlen, layer values      global route +8.9       0         +8.4      none       0            \-        `top-route-rc.rst`_
+fitted to extraction
+cse_slice-varlen, gates gathered  clock tree   +37.6      0         +10.2     not run    not run      \-        `idle-power.rst`_
+at their mean (idle estimate
+424 uW, was 659)
+cse_top-base, slices without      sign-off,    -13.0      -54.5     +5.6      none       not run      \-        `idle-power.rst`_
+gathering, development: failed    slack only
+on upd2_valid
+cse_top-base, slices' clocks      sign-off,    +25.7      0         +4.6      none       not run      \-        `idle-power.rst`_
+aligned, development              slack only
+cse_top-base, with recovery and   sign-off,    +27.5      0         +7.5      none       not run      \-        `recovery.rst`_
+new layer values, development     slack only
+cse_top-varlen, with recovery     sign-off,    +34.4      0         +5.9      none       not run      \-        `recovery.rst`_
+and new layer values,             slack only
+development
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -86,5 +104,8 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _top-route.rst: top-route.rst
 .. _top-signoff.rst: top-signoff.rst
 .. _closure.rst: closure.rst
+.. _top-route-rc.rst: top-route-rc.rst
+.. _idle-power.rst: idle-power.rst
+.. _recovery.rst: recovery.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.

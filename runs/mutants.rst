@@ -61,3 +61,39 @@ Survivors that cannot be seen at the ports:
   edge. A copy of the bench that reads the enables of ``u_zone_gate`` and ``u_pipe_gate`` of every slice fails both
   draws in the idle window of ``+test=workload`` and passes the RTL.
 - A last-exported fetch repeated in every free cycle re-reads a row that changes only after its delta is taken.
+
+The slice's own bench
+---------------------
+
+The slice now has a testbench of its own, tb/tb_slice.sv, which is the design bench of both slice configurations, so
+a release counts it alone. It drives ``cse_slice`` through its update, configuration, snapshot and drain ports and
+checks every drained record and every read-back against the reference model, with back-pressure on ``drain_ready``
+from a random sink, a sink that waits for valid, a sink held low through a whole snapshot, long stalls and a sink
+that holds the last beat of a frame. Its eleven runs take under 2 s. Two room-accounting mutants of the staging
+buffer needed new checks. The drain run holds the last beat of a one-record frame, so no row is read ahead, and then
+stages seven full frames and two records behind it. Every run also checks that the scan waits only once staging holds
+seven frames or 112 records. Both checks need rules that the interface now states: ``upd_ready`` rises two cycles
+after ``sweep_busy`` falls, and the unused address bits of a register address are zero. With the same draws, in
+development runs of the sign-off's function checks and of whole release sign-offs:
+
+========= ============ ============ ============== ================
+Revision  Run          All modules  Control logic  Lines, branches
+========= ============ ============ ============== ================
+base      release      26 of 30     20 of 20       100%, 100%
+base      sign-off     26 of 30     20 of 20       100%, 100%
+varlen    release      26 of 30     20 of 20       100%, 100%
+varlen    sign-off     26 of 30     20 of 20       100%, 100%
+========= ============ ============ ============== ================
+
+The ``out_free`` that waits for ``drain_ready`` is caught by the design bench itself. The survivors are
+``unscanned_now[61]`` stuck at 1, the staging RAM's enable stuck at 1 and its enable during reset (explained above),
+plus one more in each revision. In ``base`` it is the delta unit's busy stuck at 1, which holds the snapshot-zone gate
+open and changes power only. In ``varlen`` it is the staging room counter reset to 72 instead of 64. Its eight extra
+rows are used only when seven full frames need more than 63 rows, that is with variable records of 17 bytes or more
+and byte deltas of at least 2\ :sup:`56`. No run comes near that, so otherwise the mutant only keeps the zone gate
+open. In ``base`` the drain run catches it::
+
+  BENCH FAIL at 4906.200 ns: payload beat 0 of slice 0 snapshot 2, 16 records from counter 142 is 0x00000179000000000000000000000000, expected 0x8e0100000000014dcf33000000000000
+
+The slice's snapshot figure now comes from this bench and counts from ``snap_start`` to ``snap_done`` at the slice
+(1,031 cycles). The 1,037 cycles of the top's bench count from the command to the done status.

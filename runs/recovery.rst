@@ -5,7 +5,9 @@ Repeater recovery is now the last layout stage at both levels. It reads the ECO 
 swaps the repeaters that repair added to a slower Vt and then to a smaller size, and writes ``recover.odb``, filled
 and checked. ``final.odb`` and ``final.def`` are copies of it, so the GDS, the extracted netlist and parasitics, the
 slice's views and the top built against them all come from the layout that recovery hands on. Buffers and
-inverters on clock nets, the netlist's own cells and the port buffers are never swapped. As in Repeater Optimization
+inverters on clock nets, the netlist's own cells, the port buffers and every cell between a port and its first
+register are never swapped. At the slice those cells set the setup and hold times that the top reads from the slice's
+views, and the update inputs have the least to spare there. As in Repeater Optimization
 Methodologies for Custom CPU Designs, Chapter 4, a change is kept only where every corner keeps its margin.
 
 How the stage decides
@@ -25,6 +27,10 @@ Endpoint in ``eco.odb``                         Passes in the recovered layout w
 At or above 10 ps, setup or hold, any corner    its slack is at least 10 ps at that corner
 Under 10 ps at a corner                         it loses no slack at that corner
 =============================================== ==========================================================
+
+The margin is 10 ps in the slice and for hold at the top, and 20 ps for setup at the top, because the stage times the
+top with the slices' views in one session of three corners, which read the top's setup 2 to 9 ps better than the
+sign-off did on the same layouts.
 
 When the routed size swaps put a path under its margin, the stage takes back the size swaps that drive or load a
 net of the path, or, if there are none, the resized cell nearest the path's end. It routes, extracts and checks
