@@ -96,3 +96,43 @@ budget counts from that mean, lost that time. The top's clock tree stage now put
 lies more than 8 ps ahead, chosen to bring it nearest the mean. The update outputs had over 100 ps to spare, and the
 top's hold repair covers the later capture. The development sign-off of the top's slack then passed at +25.7 ps of
 setup and +4.6 ps of hold.
+
+Results in the release build
+----------------------------
+
+Attempt 3a, the slices' clock alignment at the top, and the recovery and layer values of the other closure work went
+through layout and the whole sign-off of both revisions in the release build of commit 5141db6 (runs/release-1.0.rst).
+All four configurations passed, as did flat timing in both modes at SS, TT and FF, and ``make idle-power`` passed in
+both revisions:
+
+=================================== ============= ============= ============= =============
+``make idle-power``, typical corner 1d7aebc base  1d7aebc       5141db6 base  5141db6
+                                                  varlen                      varlen
+=================================== ============= ============= ============= =============
+Each slice, idle                    0.448 mW      0.602 mW      0.356 mW      0.361 mW
+Top, idle                           1.661 mW      1.434 mW      1.420 mW      1.502 mW
+Whole design, idle                  5.249 mW      6.254 mW      4.265 mW      4.386 mW
+Whole design, full load             34.883 mW     35.787 mW     33.447 mW     33.674 mW
+Idle against full load              15.05%        17.48%        12.75%        13.03%
+=================================== ============= ============= ============= =============
+
+``make clock-trunk TRUNK_STAGE=final`` on the same layouts gives the groups below, per slice and for the top (uW,
+estimates, which read about 15% above the measurement at the slice and 3% below it at the top):
+
+=================================== ============= ============= ============= =============
+Group                               Slice base    Slice varlen  Top base      Top varlen
+=================================== ============= ============= ============= =============
+Trunk buffers (count)               46            29            73            148
+Trunk buffers, internal             94            100           426           482
+Trunk nets (wires and loads)        180           183           570           589
+Gates on the trunk, own power       101           100           52            52
+Ungated flops                       5             5             301           300
+Leakage                             31            27            34            42
+Estimate                            410           416           1,382         1,466
+=================================== ============= ============= ============= =============
+
+The slice's trunk now costs the same in both revisions, and its buffers' internal power fell from 164 and 270 uW to
+94 and 100 uW: the trunk holds small cells, and the gathered gates leave the wide fan-out below them. What remains
+of a slice's idle power is the clock nets up to the 100 gates and the gates' own clock pins, which switch whatever
+the gates' enables. The top draws a third of the whole design's idle power; its trunk spans the die to the
+eight slices, and its 251 ungated flops are the same as before.

@@ -54,8 +54,55 @@ File in the level's build folder  Contents
 ``reports/recover_undo.txt``      The size swaps taken back, round by round, with the path each was for
 ================================= ===========================================================================
 
-Results
--------
+In the release build
+--------------------
+
+The release build of commit c44b34f (runs/release-1.0.rst) ran the stage in the flow at both levels of both revisions:
+the slices first, their views written from the recovered layouts, then each top placed, routed and recovered against
+those views. The table gives ``reports/recover_summary.txt`` of each level's build folder: "ECO" is the stage's input
+(``eco.odb`` with fill) and "final" the layout it handed on. Power here is the stage's own figure at the typical corner,
+without the workload; slacks are worst slacks in ps at SS / TT / FF, by the stage's timing on extracted wires.
+
+=================================== =============== =============== =============== ===============
+Slice                               ``base`` ECO    ``base`` final  ``varlen`` ECO  ``varlen`` final
+=================================== =============== =============== =============== ===============
+Swaps handed on                     \-              Vt and size     \-              Vt and size
+Repeaters changed (in size)         \-              824 (662)       \-              1,059 (728)
+Repeater area (um2)                 329.32          308.12          331.78          310.93
+Repeater leakage (uW)               2.326           0.407           3.043           0.477
+Standard-cell leakage (uW)          26.434          24.515          24.620          22.054
+Standard-cell power (mW)            31.854          31.577          32.940          32.664
+Routed utilization                  55.34%          55.07%          57.83%          57.55%
+Setup, SS / TT / FF                 42.8 / 171.8 /  12.4 / 171.3 /  34.5 / 165.6 /  11.9 / 165.5 /
+                                    227.4           226.6           221.5           221.4
+Hold, SS / TT / FF                  31.3 / 19.8 /   31.4 / 19.8 /   28.5 / 18.4 /   27.3 / 18.3 /
+                                    11.0            10.8            10.1            10.0
+=================================== =============== =============== =============== ===============
+
+=================================== =============== =============== =============== ===============
+Top                                 ``base`` ECO    ``base`` final  ``varlen`` ECO  ``varlen`` final
+=================================== =============== =============== =============== ===============
+Swaps handed on                     \-              Vt only         \-              Vt only
+Repeaters changed (in size)         \-              787 (0)         \-              868 (0)
+Repeater area (um2)                 1,137.47        1,137.47        1,217.58        1,217.58
+Repeater leakage (uW)               8.368           5.356           13.712          9.363
+Standard-cell leakage (uW)          32.100          29.088          37.756          33.407
+Standard-cell power (mW)            19.354          19.327          21.788          21.744
+Setup, SS / TT / FF                 21.7 / 150.2 /  21.7 / 150.2 /  37.6 / 144.7 /  27.9 / 144.7 /
+                                    212.4           212.4           205.5           205.5
+Hold, SS / TT / FF                  21.4 / 13.0 /   21.4 / 13.0 /   19.7 / 12.7 /   19.7 / 12.7 /
+                                    7.8             7.8             6.1             6.1
+=================================== =============== =============== =============== ===============
+
+Both slices handed on their size swaps; in ``varlen`` the stage took back 4 of them first. Both tops handed on the Vt
+swaps alone: after four rounds of taking swaps back (51 in ``base``, 105 in ``varlen``), 5 and 8 paths stayed under
+the top's margin, as in the development runs below. The sign-off command then judged these final layouts, and every
+project check ran on them (runs/release-1.0.rst). Standard-cell power of the whole design on the workload, measured
+by ``make idle-power`` on the final layouts, is in that record; the development runs below give the same measure
+before and after recovery.
+
+Results on the closure builds (development)
+-------------------------------------------
 
 All four configurations were recovered from the ECO layouts of the signed-off builds (runs/closure.rst) with the
 stage as it stands here. The slices ran first. Their views were written again from the recovered layouts, and each top's ``eco.odb``
@@ -170,13 +217,12 @@ must fail and the stage must keep ``eco.odb``. On the ``base`` slice it did:
 
 Its first run stopped on an error in the summary, and the target reported it as a failure, not a pass.
 
-Not checked
------------
+What the development runs left out
+----------------------------------
 
-The sign-off command was not run on the recovered layouts, so DRC and LVS by its decks, IR drop and the gate-level
-bench are open for them. The router's own check and the antenna check found no violation in any layout handed on.
-Each top was recovered from the signed-off top's ``eco.odb``, which was placed and routed against the slice's
-signed-off views. The recovered slices' LEF abstracts are the same as the signed-off ones and as views/cse_slice.lef,
-apart from the header line, so only their timing views changed. A top placed and routed again against the recovered views was not built. The project's checks of
-cells, scan shift and reset were not run again, and the netlists were not proven equal to the RTL again. Every swap
-keeps the cell's function.
+The development runs above were not judged by the sign-off command, and their tops were recovered from the
+signed-off top's ``eco.odb``, which had been placed and routed against the unrecovered slice's views. The release
+build closes both gaps: its tops were placed and routed against the recovered slices' views, and the sign-off
+command judged all four recovered layouts, with DRC and LVS by its decks, IR drop, the gate-level bench and the
+proofs against the RTL (runs/release-1.0.rst). The recovered slices' LEF abstracts are the same file as
+views/cse_slice.lef, which each revision's sign-off checks. Every swap keeps the cell's function.
