@@ -57,7 +57,7 @@ File in the level's build folder  Contents
 In the release build
 --------------------
 
-The release build of commit c44b34f (runs/release-1.0.rst) ran the stage in the flow at both levels of both revisions:
+The release build of commit 5141db6 (runs/release-1.0.rst) ran the stage in the flow at both levels of both revisions:
 the slices first, their views written from the recovered layouts, then each top placed, routed and recovered against
 those views. The table gives ``reports/recover_summary.txt`` of each level's build folder: "ECO" is the stage's input
 (``eco.odb`` with fill) and "final" the layout it handed on. Power here is the stage's own figure at the typical corner,
@@ -216,6 +216,9 @@ must fail and the stage must keep ``eco.odb``. On the ``base`` slice it did:
    recover-bad: the check failed as it must
 
 Its first run stopped on an error in the summary, and the target reported it as a failure, not a pass.
+
+In the release build the case raised the margin to 17 ps, above worst setup slacks of 15.1 ps (``base``) and 15.2 ps
+(``varlen``) after the Vt swaps, and the check failed as it must in both revisions.
 
 What the development runs left out
 ----------------------------------
