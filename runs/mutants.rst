@@ -95,5 +95,9 @@ open. In ``base`` the drain run catches it::
 
   BENCH FAIL at 4906.200 ns: payload beat 0 of slice 0 snapshot 2, 16 records from counter 142 is 0x00000179000000000000000000000000, expected 0x8e0100000000014dcf33000000000000
 
+In release 1.0 (commit 5141db6, runs/release-1.0.rst) ``signoff run --release`` gave **SIGNOFF PASS** for both slice
+configurations, with the same scores: 26 of 30 (86.7%, bar 85%) and 20 of 20 in control logic, lines and branches
+100%, each by the slice's own bench alone. The survivors were the four named above in each revision.
+
 The slice's snapshot figure now comes from this bench and counts from ``snap_start`` to ``snap_done`` at the slice
 (1,031 cycles). The 1,037 cycles of the top's bench count from the command to the done status.
