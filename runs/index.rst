@@ -93,6 +93,18 @@ new layer values, development     slack only
 cse_top-varlen, with recovery     sign-off,    +34.4      0         +5.9      none       not run      \-        `recovery.rst`_
 and new layer values,             slack only
 development
+cse_slice-base, release 1.0,      sign-off     +30.3      0         +10.5     none       0            4,108     `release-1.0.rst`_
+5141db6: PASS, and PASS under
+--release
+cse_slice-varlen, release 1.0,    sign-off     +23.6      0         +9.4      none       0            4,297     `release-1.0.rst`_
+5141db6: PASS, and PASS under
+--release
+cse_top-base, release 1.0,        sign-off     +27.5      0         +7.5      none       0            4,898     `release-1.0.rst`_
+5141db6: PASS, and PASS under
+--release
+cse_top-varlen, release 1.0,      sign-off     +34.4      0         +5.9      none       0            4,979     `release-1.0.rst`_
+5141db6: PASS, and PASS under
+--release
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -107,5 +119,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _top-route-rc.rst: top-route-rc.rst
 .. _idle-power.rst: idle-power.rst
 .. _recovery.rst: recovery.rst
+.. _release-1.0.rst: release-1.0.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.
