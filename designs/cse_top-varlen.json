@@ -78,7 +78,8 @@
       "+test=reset_export",
       "+test=reset_core +seed=2",
       "+test=reset_export +seed=3",
-      "+test=registers"
+      "+test=registers",
+      "+test=status_after_done"
     ]
   },
   "spec": "doc/interface.rst",

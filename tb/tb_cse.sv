@@ -231,6 +231,8 @@ module tb_cse;
   bit response_in_progress = 1'b0;
   bit awaiting_response = 1'b0;
   int responses_checked = 0;
+  bit log_responses = 1'b0;
+  bit [31:0] response_log [$];
 
   // Snapshot tracking
   bit freeze_armed = 1'b0;
@@ -586,6 +588,8 @@ module tb_cse;
 
     // Check responses
     if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+      if (log_responses)
+        response_log.push_back(cfg_out_data);
       check_response(cfg_out_data);
       cfg_out_hold = 1'b0;
     end else begin
@@ -1811,6 +1815,72 @@ module tb_cse;
     wait_commands(100000);
   endtask
 
+  // READ_STATUS taken while the done status waits in the output register
+  // The SNAPSHOT has no response of its own, so the channel is open for the READ_STATUS. Its word is built when it is
+  // first offered, after the done status, and must not show the top busy.
+  task automatic test_status_after_done();
+    int cycles;
+    bit [31:0] done;
+    bit [31:0] status;
+    power_up();
+    wait_commands();
+    set_all_random(50);
+    wait_ns(300.0);
+    start_snapshot();
+    cfg_out_ready_mode = READY_LOW;
+
+    // Wait for the done status to be offered and held
+    cycles = 0;
+    while (!(cfg_out_valid === 1'b1 && is_done_word(cfg_out_data))) begin
+      @(posedge clk);
+      if (++cycles > 40000) begin
+        fail("no done status offered");
+        return;
+      end
+    end
+    note($sformatf("done status 0x%08h offered with cfg_out_ready low", cfg_out_data));
+
+    // Have the READ_STATUS accepted behind it
+    response_log.delete();
+    log_responses = 1'b1;
+    send(command_word(OP_READ_STATUS));
+    cycles = 0;
+    while (cfg_queue.size() > 0 || cfg_in_valid) begin
+      @(posedge clk);
+      if (++cycles > 1000) begin
+        fail("READ_STATUS not accepted while the done status was held");
+        return;
+      end
+    end
+    wait_core(20);
+    if (cfg_out_valid !== 1'b1 || !is_done_word(cfg_out_data))
+      fail("the done status was not held in the output register");
+
+    // Release the channel and check the order and contents
+    cfg_out_ready_mode = READY_HIGH;
+    wait_done();
+    wait_commands();
+    log_responses = 1'b0;
+    if (response_log.size() != 2) begin
+      fail($sformatf("%0d responses after the release, expected the done status and the status word",
+                     response_log.size()));
+    end else begin
+      done = response_log[0];
+      status = response_log[1];
+      note($sformatf("responses in order: 0x%08h, 0x%08h", done, status));
+      if (!is_done_word(done))
+        fail($sformatf("first response 0x%08h is not the done status", done));
+      if (status[31:24] != {OP_READ_STATUS, STATUS_OK})
+        fail($sformatf("second response 0x%08h is not a status word", status));
+      if (status[17])
+        fail($sformatf("status word 0x%08h shows the top busy after the done status", status));
+      if (status[15:0] != done[15:0])
+        fail($sformatf("status word 0x%08h names snapshot %0d, the done status %0d", status, status[15:0],
+                       done[15:0]));
+    end
+    finish_run();
+  endtask
+
   task automatic test_registers();
     int picked;
     add_two_records();
@@ -1967,6 +2037,7 @@ module tb_cse;
       "backpressure": test_backpressure();
       "merge": test_merge();
       "registers": test_registers();
+      "status_after_done": test_status_after_done();
       default: begin
         $fatal(1, "BENCH FAIL: unknown test %s", test_name);
       end
