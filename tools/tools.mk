@@ -40,17 +40,23 @@ DONT_USE ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
             $(foreach tag,$(OTHER_VT_TAGS),$(addsuffix _ASAP7_75t_$(tag),$(SEQUENTIAL_CELLS)))
 
 # RTL by level
-# Named files come first, and every other module is found in RTL_SEARCH by its file name.
+# Named files come first, and every other module is found in the search folders by its file name, the first folder
+# first. The base-layer top keeps the configuration path of release 1.0, and the ECO'd top (eco1) takes the fixed RTL.
 RTL_DIR ?= $(ROOT)/rtl
+BASE_LAYER_RTL_DIR ?= $(RTL_DIR)/release-1.0
 RTL_SEARCH ?= $(RTL_DIR)
+TOP_RTL_SEARCH ?= $(BASE_LAYER_RTL_DIR) $(RTL_DIR)
 SLICE_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_slice.sv $(RTL_DIR)/cse_packer_$(REVISION).sv
-TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top.sv
+TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(BASE_LAYER_RTL_DIR)/cse_top.sv
+ECO_TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top.sv
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_SEARCH)))
+TOP_RTL_FILES = $(wildcard $(addsuffix /*.sv,$(TOP_RTL_SEARCH)))
 CONSTRAINTS_DIR ?= $(ROOT)/constraints
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 SLICE_DIR = $(BUILD)/cse_slice-$(REVISION)
 TOP_DIR = $(BUILD)/cse_top-$(REVISION)
+ECO_TOP_DIR = $(BUILD)/cse_top-$(REVISION)-eco1
 
 # Liberty of the placed slice, once there is one
 SLICE_LIB ?=
@@ -59,21 +65,22 @@ SLICE_LIB ?=
 SYNTH = gatesyn
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 
-# Arguments: top, output folder, sources, black boxes, constraints, macro libraries
+# Arguments: top, output folder, sources, black boxes, constraints, macro libraries, search folders
 define synth_steps
 	@rm -rf $(2) && mkdir -p $(2)
 	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_SDC='$(5)' \
-	  SYNTH_MACRO_LIBS='$(6)' SYNTH_LIBS='$(CELL_LIBS)' SYNTH_SEARCH='$(RTL_SEARCH)' \
+	  SYNTH_MACRO_LIBS='$(6)' SYNTH_LIBS='$(CELL_LIBS)' SYNTH_SEARCH='$(7)' \
 	  SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(CELL_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	  SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_THREADS='$(THREADS)' \
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	@grep -h "Warning\|FLOW-040\|PROOF-001\|^synth: " $(2)/synth.log
 endef
 
-.PHONY: synth-slice synth-top
+.PHONY: synth-slice synth-top synth-top-eco1
 
 synth-slice: $(SLICE_DIR)/synth/synth.v
 synth-top: $(TOP_DIR)/synth/synth.v
+synth-top-eco1: $(ECO_TOP_DIR)/synth/synth.v
 
 # Write a content stamp of a synthesis run's inputs
 # The stamp changes only when the content of the inputs or the settings changes, so new dates alone redo nothing.
@@ -89,15 +96,22 @@ TOOLS_FORCE:
 $(SLICE_DIR)/stamps/synth.sum: $(SLICE_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_slice.func.sdc $(SYNTH_SCRIPT) TOOLS_FORCE
 	$(synth_stamp)
 
-$(TOP_DIR)/stamps/synth.sum: $(TOP_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) $(SLICE_LIB) \
-    TOOLS_FORCE
+$(TOP_DIR)/stamps/synth.sum: $(TOP_SOURCES) $(TOP_RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) \
+    $(SLICE_LIB) TOOLS_FORCE
+	$(synth_stamp)
+
+$(ECO_TOP_DIR)/stamps/synth.sum: $(ECO_TOP_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) \
+    $(SLICE_LIB) TOOLS_FORCE
 	$(synth_stamp)
 
 $(SLICE_DIR)/synth/synth.v: $(SLICE_DIR)/stamps/synth.sum
-	$(call synth_steps,cse_slice,$(@D),$(SLICE_SOURCES),,$(CONSTRAINTS_DIR)/cse_slice.func.sdc,$(MACRO_LIBS))
+	$(call synth_steps,cse_slice,$(@D),$(SLICE_SOURCES),,$(CONSTRAINTS_DIR)/cse_slice.func.sdc,$(MACRO_LIBS),$(RTL_SEARCH))
 
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/stamps/synth.sum
-	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB))
+	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB),$(TOP_RTL_SEARCH))
+
+$(ECO_TOP_DIR)/synth/synth.v: $(ECO_TOP_DIR)/stamps/synth.sum
+	$(call synth_steps,cse_top,$(@D),$(ECO_TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB),$(RTL_SEARCH))
 
 # Equivalence of a netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs
@@ -107,11 +121,11 @@ EQUIV_BUDGET ?= 3600
 SLICE_NETLIST ?= $(SLICE_DIR)/synth/synth.v
 TOP_NETLIST ?= $(TOP_DIR)/synth/synth.v
 
-# Arguments: top, netlist, folder, sources, black boxes, macro libraries, clocks, synthesis stages
+# Arguments: top, netlist, folder, sources, black boxes, macro libraries, clocks, synthesis stages, search folders
 define equiv_steps
 	@echo "equiv: $(2) against the RTL of $(1)"
 	@rm -rf $(3) && mkdir -p $(3)/in
-	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(6)) $(addprefix -y ,$(RTL_SEARCH)) \
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(6)) $(addprefix -y ,$(9)) \
 	  $(addprefix --blackbox ,$(5)) --ignore-assertions --remove-port scan_out --threads $(THREADS) \
 	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
 	@tclsh $(TOOLS_DIR)/eqcheck/strip_outputs.tcl $(1) $(2) $(3)/in/net.v scan_out
@@ -123,13 +137,20 @@ define equiv_steps
 	  echo "equiv: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
-.PHONY: equiv-slice equiv-top
+.PHONY: equiv-slice equiv-top equiv-top-eco1
 
 equiv-slice: $(SLICE_NETLIST)
-	$(call equiv_steps,cse_slice,$(SLICE_NETLIST),$(SLICE_DIR)/equiv,$(SLICE_SOURCES),,$(MACRO_LIBS),clk,$(SLICE_DIR)/synth/stages)
+	$(call equiv_steps,cse_slice,$(SLICE_NETLIST),$(SLICE_DIR)/equiv,$(SLICE_SOURCES),,$(MACRO_LIBS),clk,$(SLICE_DIR)/synth/stages,$(RTL_SEARCH))
 
+# The base-layer top against the release 1.0 configuration path
 equiv-top: $(TOP_NETLIST)
-	$(call equiv_steps,cse_top,$(TOP_NETLIST),$(TOP_DIR)/equiv,$(TOP_SOURCES),cse_slice,$(SLICE_LIB),clk clk_export,$(TOP_DIR)/synth/stages)
+	$(call equiv_steps,cse_top,$(TOP_NETLIST),$(TOP_DIR)/equiv,$(TOP_SOURCES),cse_slice,$(SLICE_LIB),clk clk_export,$(TOP_DIR)/synth/stages,$(TOP_RTL_SEARCH))
+
+# The ECO'd top against the fixed RTL
+ECO_TOP_NETLIST ?= $(ECO_TOP_DIR)/final.v
+
+equiv-top-eco1: $(ECO_TOP_NETLIST)
+	$(call equiv_steps,cse_top,$(ECO_TOP_NETLIST),$(ECO_TOP_DIR)/equiv,$(ECO_TOP_SOURCES),cse_slice,$(SLICE_LIB),clk clk_export,$(ECO_TOP_DIR)/synth/stages,$(RTL_SEARCH))
 
 # Place and route
 # Usage: $(call pnr_run,SCRIPT,LOG)
