@@ -100,10 +100,12 @@ ci:
 	$(MAKE) check-cells-slice check-cells-bad scan-shift-slice scan-shift-bad reset-x-rtl reset-x-slice reset-x-bad
 
 # Run every bench run in the four-state simulator, with the RTL's assertions on
-SIM_DIR = build/sim-$(REVISION)
-SIM_RUNS = python3 scripts/bench_list.py designs/cse_top-$(REVISION).json runs
+# The RTL checks take the fixed RTL of the ECO'd top, and SIM_DESIGN=cse_top-base runs the base-layer top's.
+SIM_DESIGN ?= cse_top-$(REVISION)-eco1
+SIM_DIR = build/sim-$(SIM_DESIGN)
+SIM_RUNS = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json runs
 
-$(SIM_DIR)/files.f: designs/cse_top-$(REVISION).json scripts/bench_list.py
+$(SIM_DIR)/files.f: designs/$(SIM_DESIGN).json scripts/bench_list.py
 	@mkdir -p $(@D)
 	@python3 scripts/bench_list.py $< files > $@
 
@@ -129,7 +131,7 @@ CHECK_STAGE ?= place
 CHECK_DIR = build/checks-$(REVISION)
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 NETLIST_MODELS = $(wildcard models/cells/*.v) $(wildcard models/macros/*.v)
-RTL_CHECK_FILES = python3 scripts/bench_list.py designs/cse_top-$(REVISION).json files | grep -v '^tb/'
+RTL_CHECK_FILES = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json files | grep -v '^tb/'
 SLICE_CHECK_NETLIST = $(call run_dir,cse_slice)/$(CHECK_STAGE).v
 TOP_CHECK_NETLIST = $(call run_dir,cse_top)/$(CHECK_STAGE).v
 TOP_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)

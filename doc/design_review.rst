@@ -131,3 +131,43 @@ F10   minor    The slice's abstract was not committed, and make views/cse_slice.
                pin-files would have rewritten the pin contract  with [[rebuilt]]. The pin files stay frozen,
                from the current netlists                        and the target is removed
 ===== ======== ================================================ ============================================ ================================================
+
+Late-change review
+------------------
+
+The plan for the spare-cell field and the metal-only ECO of release 1.1 was read once against the design of release
+1.0 and the sign-off's frozen check. Its first version made a new status bit the ECO's change. Finding L6 is a fault
+of release 1.0, and its fix became the ECO's change instead.
+
+===== ======== ================================================ ============================================ ================================================
+Id    Severity Failing case                                     Fix                                          Covered by
+===== ======== ================================================ ============================================ ================================================
+L1    serious  Incremental detailed routing also moves          The ECO stage compares every net's wires     ``frozen`` of ``cse_top-base-eco1`` and
+               neighbouring wires, clock trunks included, in    with the start, lists the changed nets       ``cse_top-varlen-eco1``, with ``nets_rerouted``
+               the crowded west end of the spine, so a frozen   against its own ECO nets, times every corner explained net by net in runs/eco1.rst
+               layer list chosen in advance fails and moved     after extraction, and freezes only the
+               clock wires change skew that nobody timed        layers that stayed unchanged
+L2    serious  A patch copied from a new synthesis adds and     The patch is written as connections of       ``cells_added``, ``cells_removed``,
+               removes cells, and rewiring a constant input     spare pins to existing nets and cuts of      ``cells_resized`` and ``cells_moved`` are 0 in
+               leaves its tie cell dead for the dangling-cell   existing connections. No instance is made or ``frozen``, and ``equiv`` proves the ECO'd
+               cleanup to delete                                deleted, dead ties stay, and the stage runs  netlist against the fixed RTL
+                                                                no repair or recovery
+L3    serious  A spare scan flop with its clock tied stops      Every spare carries the prefix ``spare_``,   The floorplan, cell, scan-shift and field checks
+               scan stitching, fails the scan coverage and      which stitching, the checks, repair,         on both levels, each with a bad input (a design
+               reads as a stray clock pin in the gated-flop     recovery and the cleanup recognise with its  flop given the prefix, a spare moved or
+               check; a dont_touch on it stops the tree         open outputs. Spare flops carry no           removed)
+               builder                                          dont_touch
+L4    serious  Changing the RTL in place leaves the base-layer  The ECO'd tops have names, build folders     ``make signoff`` from a clean checkout builds
+               top with the fix already in it, and the flow's   and configurations of their own              and judges all six configurations, with
+               copy of the recovered layout over ``final.*``    (``cse_top-REV-eco1``), and the base-layer   ``git status`` empty before and after
+               would overwrite an ECO written into the same     tops are built from the release 1.0 RTL of
+               folder                                           the configuration path, in rtl/release-1.0
+L5    serious  A spare flop's clock stub slows its whole leaf,  An ECO that uses a spare flop takes an       No test: this ECO uses no flop. The rule stands
+               where the top holds at FF with 7.5 and 5.9 ps,   ungated leaf with hold slack to spare, times in the plan for later ECOs
+               and no hold buffer can be added in metal         hold on every sink of that leaf and links
+                                                                the flop into a chain in metal
+L6    serious  A READ_STATUS taken while the done status waits  Bit 17 takes the busy flag as it will be     ``status_after_done``, seen failing on the
+               in the output register (``cfg_out_ready`` low)   after the load edge (busy and not            release 1.0 RTL and passing on the fixed RTL
+               is answered after it with bit 17 still set,      ``done_accepted``), in the RTL and then as   and on the ECO'd netlists (sign-off
+               because the word is built at decode              the metal-only ECO                           ``gatesim``); runs/eco1.rst
+===== ======== ================================================ ============================================ ================================================

@@ -17,6 +17,7 @@ module cse_cfg_tx (
   input  logic        snap,
   input  logic [15:0] snap_number,
   input  logic [7:0]  snap_done,
+  input  logic        busy,
   output logic        done_accepted
 );
 
@@ -60,6 +61,7 @@ module cse_cfg_tx (
   logic        send_data;
   logic        send_done;
   logic        send_job;
+  logic        job_busy;
 
   // Hold the command response until its last word is in the output register
   always_ff @(posedge clk) begin
@@ -158,8 +160,13 @@ module cse_cfg_tx (
   assign send_done = load && want_done;
   assign send_job = load && want_job;
 
+  // Take the busy bit of a status word as the flag will be after this edge
+  // A READ_STATUS can be decoded while the done status waits in the output register. Its word is built when it is
+  // first offered, so once the done status is accepted it must no longer show the top busy.
+  assign job_busy = job_word_q[17] && busy && !done_accepted;
+
   always_comb begin
-    load_word = job_word_q;
+    load_word = {job_word_q[31:18], job_busy, job_word_q[16:0]};
     load_done = 1'b0;
     load_end = 1'b1;
     if (want_data) begin
@@ -170,7 +177,7 @@ module cse_cfg_tx (
       load_done = 1'b1;
       load_end = 1'b0;
     end else if (job_kind_q == JOB_CLASS) begin
-      load_word = {job_word_q[31:4], read_first_q[3:0]};
+      load_word = {job_word_q[31:18], job_busy, job_word_q[16:4], read_first_q[3:0]};
     end else if (job_kind_q == JOB_THRESHOLD) begin
       load_end = 1'b0;
     end

@@ -426,6 +426,7 @@ module cse_top #(
     .snap          (snap),
     .snap_number   (snap_number),
     .snap_done     (snap_done),
+    .busy          (busy),
     .done_accepted (done_accepted)
   );
 
