@@ -78,8 +78,7 @@
       "+test=reset_export",
       "+test=reset_core +seed=2",
       "+test=reset_export +seed=3",
-      "+test=registers",
-      "+test=status_after_done"
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,14 +16,19 @@ builds its word at decode from ``word_busy_q``, the busy flag at the accepting e
 The existing held-done case sent a SNAPSHOT first, whose BUSY response kept the channel closed until after the done
 status, so it never reached this order.
 
-The bench case ``status_after_done`` (tb/tb_cse.sv) holds ``cfg_out_ready`` low when the done status is offered, has a
-READ_STATUS accepted behind it, releases the channel and checks the order and contents of both words. On the release
-1.0 RTL (commit a0e5ac2, both revisions) it fails::
+The bench case ``status_after_done`` in tb/tb_cse.sv, a step of the ``config`` run, holds ``cfg_out_ready`` low when
+the done status is offered, has a READ_STATUS accepted behind it, releases the channel and checks the order and
+contents of both words. The sign-off allows a bench of 12 runs, so the case is part of ``config``, next to the held
+done status it extends. On the release 1.0 RTL of the configuration path (``make sim SIM_DESIGN=cse_top-base``) it
+fails::
 
-    [1482.5 ns] done status 0x50000000 offered with cfg_out_ready low
-    BENCH FAIL at 1503.829 ns: response 0x60020000, expected 0x60000000
-    [1505.6 ns] responses in order: 0x50000000, 0x60020000
-    BENCH FAIL at 1505.605 ns: status word 0x60020000 shows the top busy after the done status
+    [11314.5 ns] READ_STATUS behind a held done status
+    [21459.0 ns] done status 0x50000002 offered with cfg_out_ready low
+    BENCH FAIL at 21482.053 ns: response 0x60020002, expected 0x60000002
+    [21483.8 ns] responses in order: 0x50000002, 0x60020002
+    BENCH FAIL at 21483.829 ns: status word 0x60020002 shows the top busy after the done status
+
+The ``varlen`` revision fails on the same lines at 9748 ns.
 
 The fix
 -------

@@ -1659,6 +1659,8 @@ module tb_cse;
     cfg_out_ready_mode = READY_RANDOM;
     wait_done();
     wait_commands();
+    status_after_done();
+    cfg_out_ready_mode = READY_RANDOM;
 
     // A new snapshot may start while the last one's records are still leaving
     note($sformatf("%0d frames still to leave when the next SNAPSHOT is sent", frames_pending()));
@@ -1815,17 +1817,14 @@ module tb_cse;
     wait_commands(100000);
   endtask
 
-  // READ_STATUS taken while the done status waits in the output register
+  // Send a READ_STATUS while the done status waits in the output register
   // The SNAPSHOT has no response of its own, so the channel is open for the READ_STATUS. Its word is built when it is
   // first offered, after the done status, and must not show the top busy.
-  task automatic test_status_after_done();
+  task automatic status_after_done();
     int cycles;
     bit [31:0] done;
     bit [31:0] status;
-    power_up();
-    wait_commands();
-    set_all_random(50);
-    wait_ns(300.0);
+    note("READ_STATUS behind a held done status");
     start_snapshot();
     cfg_out_ready_mode = READY_LOW;
 
@@ -1878,7 +1877,6 @@ module tb_cse;
         fail($sformatf("status word 0x%08h names snapshot %0d, the done status %0d", status, status[15:0],
                        done[15:0]));
     end
-    finish_run();
   endtask
 
   task automatic test_registers();
@@ -2037,7 +2035,6 @@ module tb_cse;
       "backpressure": test_backpressure();
       "merge": test_merge();
       "registers": test_registers();
-      "status_after_done": test_status_after_done();
       default: begin
         $fatal(1, "BENCH FAIL: unknown test %s", test_name);
       end
