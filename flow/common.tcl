@@ -196,7 +196,7 @@ proc remove_dangling {net} {
   }
   odb::dbNet_destroy $net
   foreach inst $drivers {
-    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set inputs {}
     foreach iterm [$inst getITerms] {
       set other [$iterm getNet]
@@ -211,6 +211,89 @@ proc remove_dangling {net} {
       remove_dangling $other
     }
   }
+}
+
+# Recognise an unused spare cell
+# A spare carries the spare_ prefix and drives nothing, and its tie drives spares alone. Once an ECO connects its
+# output, it is a design cell like any other.
+proc spare_cell {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set tie [string match TIE* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      if {!$tie || ![string match spare_* [[$other getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Hold the spares through a repair
+# Repair gives each load of a tie cell a tie of its own, and may size or remove cells that drive nothing. The spare
+# gates and the ties' nets are marked dont_touch while it runs and released before the stage saves. The flops get no
+# mark, because a dont_touch register stops the tree builder.
+proc hold_spares {} {
+  global held_spares
+  set names {}
+  foreach inst [[block] getInsts] {
+    if {![spare_cell $inst]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} continue
+    lappend names [$inst getName]
+    if {[string match TIE* $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    set_dont_touch $names
+  }
+  set held_spares $names
+  report_step "[llength $names] spare gates and tie nets held dont_touch"
+}
+
+proc release_spares {} {
+  global held_spares
+  if {[info exists held_spares] && [llength $held_spares] > 0} {
+    unset_dont_touch $held_spares
+  }
+  set held_spares {}
+}
+
+# Find the band of rows that the spares' reach limit covers
+# It is the whole core in the slice, and the spine between the two rows of slices at the top.
+proc reach_band {scope} {
+  set core [[block] getCoreArea]
+  if {$scope eq "core"} {
+    return [list [$core yMin] [$core yMax]]
+  }
+  if {$scope ne "spine"} {
+    error "reach_band: no scope $scope"
+  }
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set low [$core yMin]
+  set high [$core yMax]
+  foreach inst [find_blocks *] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $middle} {
+      set low [expr {max($low, [$box yMax])}]
+    } elseif {[$box yMin] >= $middle} {
+      set high [expr {min($high, [$box yMin])}]
+    }
+  }
+  return [list $low $high]
 }
 
 # Measure the tree at one corner

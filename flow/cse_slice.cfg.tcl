@@ -34,6 +34,24 @@ set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 0.30}
 set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 0.513}
 set grid_pin_layers {M6}
 
+# Spare cells
+# A cluster is 2.43 um by two rows, 1.210 um2. The final base layout of release 1.0 holds 4,177 um2 of standard cells
+# (55.1% of 7,581 um2), so 1% is 35 clusters, one for each 217 um2 outside the macros: a 14.7 um square grid, which
+# would leave every cell within 14.7 um of a cluster. The macros and their keep-outs take grid points away and push
+# others aside, so the grid is 15.12 by 14.04 um (52 rows). Its 40 clusters make 1.16%, and every row lies within
+# 15.6 um of one, which the field check holds to 16 um. A grid point takes the legal spot nearest to it within half a
+# pitch.
+set spares_vt L
+set spares_bottom_row {flop SDFHx1 tie TIELOx1 xor XOR2x1 buf BUFx2}
+set spares_top_row {inv0 INVx1 inv1 INVx1 nand NAND2x1 nor NOR2x1 aoi AOI22x1 oai OAI22x1}
+set spares_pitch {15.12 14.04}
+set spares_origin {25.36 8.64}
+set spares_search {7.56 7.02}
+set spares_strap_layers {M3 M4 M5}
+set spares_reach_scope core
+set spares_reach_limit 16.0
+set spares_share_range {0.8 1.5}
+
 # Scan
 set scan_chains {clk {0 1 2 3}}
 set scan_enable scan_en

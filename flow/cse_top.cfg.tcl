@@ -41,6 +41,23 @@ set grid_m7 {width 0.544 spacing 1.956 pitch 5.0 offset 2.0}
 set grid_m6_m7_cut_pitch {0.08 0.08}
 set grid_pin_layers {M7}
 
+# Spare cells
+# A cluster is 2.43 um by two rows, 1.210 um2. The final base layout of the release 1.0 design holds 4,963 um2 of
+# standard cells, so 1% is 41 clusters. All but about 400 of the top's cells lie in the 30 um spine, so the clusters go
+# there in two rows 15.12 um apart, 30.24 um (seven M5 strap pitches) along the spine. Their 44 clusters make 1.07%,
+# and every point of the spine lies within 7.56 + 15.12 = 22.7 um of one, 23.7 um at the die's west end. The grid's
+# other rows fall on the slices, and the search stops short of the strips, whose port buffers get no cluster.
+set spares_vt L
+set spares_bottom_row {flop SDFHx1 tie TIELOx1 xor XOR2x1 buf BUFx2}
+set spares_top_row {inv0 INVx1 inv1 INVx1 nand NAND2x1 nor NOR2x1 aoi AOI22x1 oai OAI22x1}
+set spares_pitch {30.24 15.12}
+set spares_origin {15.12 100.56}
+set spares_search {15.12 3.78}
+set spares_strap_layers {M3 M4 M5}
+set spares_reach_scope spine
+set spares_reach_limit 30.0
+set spares_share_range {0.8 1.5}
+
 # Scan
 set scan_chains {clk {32 33 34} clk_export {35}}
 set scan_enable scan_en

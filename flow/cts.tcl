@@ -140,6 +140,7 @@ set tree_options {}
 if {[llength $cts_tree_buffers] > 0} {
   set tree_options [list -buf_list $cts_tree_buffers]
 }
+hold_spares
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$tree_options
 report_step "tree built"
 
@@ -702,6 +703,7 @@ report_step "hold repaired"
 # Legalize and check
 detailed_placement
 check_placement -verbose
+release_spares
 estimate_parasitics -placement
 check_timed_endpoints
 check_supplies

@@ -66,6 +66,7 @@ foreach inst [[block] getInsts] {
 # Repair on the extracted wires
 # Each repair runs only where its check misses, because the hold repair otherwise pads ends that already meet the
 # margin.
+hold_spares
 global_route -start_incremental
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
   [sta::max_fanout_violation_count]}]
@@ -123,6 +124,7 @@ foreach inst $locked {
   }
 }
 check_placement -verbose
+release_spares
 
 # List the changes
 set after [cell_masters]

@@ -12,17 +12,19 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # List stages, inputs and settings
-FLOW_STAGES := floorplan taps grid scan_swap global_place scan_stitch place cts route eco
+FLOW_STAGES := floorplan taps grid spares scan_swap global_place scan_stitch place cts route eco
 input_floorplan := netlist
 input_taps := floorplan
 input_grid := taps
-input_scan_swap := grid
+input_spares := grid
+input_scan_swap := spares
 input_global_place := scan_swap
 input_scan_stitch := global_place
 input_place := scan_stitch
 settings_floorplan := floorplan
 settings_taps := taps
 settings_grid := grid
+settings_spares := spares
 settings_scan_swap := scan
 settings_global_place := place
 settings_scan_stitch := scan

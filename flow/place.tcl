@@ -18,6 +18,7 @@ if {$repair_buffer_ports} {
 }
 
 # Repair design and setup
+hold_spares
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 report_step "design repaired"
 repair_timing -setup -setup_margin $repair_setup_margin
@@ -36,6 +37,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 check_supplies
+
+release_spares
 
 # Write the netlist for equivalence
 write_verilog -remove_cells [list $tap_master] $run_dir/place.v

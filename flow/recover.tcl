@@ -179,9 +179,14 @@ remove_fillers
 set repeaters {}
 set clock_cells 0
 set netlist_cells 0
+set spare_cells 0
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUF|INV)x} $master]} continue
+  if {[spare_cell $inst]} {
+    incr spare_cells
+    continue
+  }
   set name [$inst getName]
   set on_clock 0
   foreach iterm [$inst getITerms] {
@@ -201,7 +206,8 @@ foreach inst [[block] getInsts] {
   }
 }
 set repeaters [lsort -dictionary $repeaters]
-report_step "[llength $repeaters] repeaters, $clock_cells clock tree cells and $netlist_cells netlist cells left out"
+report_step "[llength $repeaters] repeaters, $clock_cells clock tree cells, $netlist_cells netlist cells and\
+  $spare_cells spare cells left out"
 if {[llength $repeaters] == 0} {
   error "recover: no repeater found in $input"
 }

@@ -75,6 +75,7 @@ lappend summary [report_slack "global route"]
 
 # Repair on the global routes
 # The scan enable is repaired with its case analysis lifted, as in the clock tree stage.
+hold_spares
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -88,6 +89,7 @@ estimate_parasitics -global_routing
 lappend summary [report_overflow "repaired" $run_dir/reports/congestion_repaired.rpt]
 lappend summary [report_slack "repaired"]
 check_placement -verbose
+release_spares
 write_db $run_dir/global_route.odb
 
 # Stop short of detailed routing when setup is far off

@@ -36,7 +36,7 @@ foreach {clock_name ports} $scan_chains {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
     set inst [[block] findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [spare_cell $inst]} continue
     if {[dict exists $chained [$inst getName]]} {
       error "scan_stitch: [$inst getName] is clocked by [dict get $chained [$inst getName]] and $clock_name"
     }
@@ -104,12 +104,18 @@ foreach {clock_name ports} $scan_chains {
 }
 
 # Report the chains
+# Spare flops stay off the chains. Their clock is tied, so they are on no chain clock.
 set unchained 0
+set spares 0
 foreach inst [[block] getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $chained [$inst getName]]} continue
+  if {[spare_cell $inst]} {
+    incr spares
+  } else {
     incr unchained
   }
 }
+report_step "$spares spare flops left off the chains"
 set report [open $run_dir/reports/scan_chains.txt w]
 puts $report "chain clock        flops  first -> last"
 puts $report [join $chain_report \n]

@@ -4,7 +4,7 @@ source flow/common.tcl
 
 # Open without constraints
 # Exceptions on a replaced flop would be dropped with warnings.
-open_stage grid slow 0
+open_stage spares slow 0
 
 set db [ord::get_db]
 set enable_net [[[block] findBTerm $scan_enable] getNet]
@@ -22,8 +22,13 @@ proc scan_twin {name} {
 
 set swapped 0
 set inverted 0
+set spares 0
 set kept {}
 foreach inst [[block] getInsts] {
+  if {[spare_cell $inst]} {
+    incr spares
+    continue
+  }
   set master_name [[$inst getMaster] getName]
   set twin [scan_twin $master_name]
   if {$twin eq ""} {
@@ -77,6 +82,7 @@ global_connect
 
 # Report the swap
 report_step "swapped $swapped flops to scan flops, $inverted of them with an inverter on D"
+report_step "left $spares spare cells out"
 dict for {master count} $kept {
   report_step "left $count $master out of scan"
 }

@@ -22,9 +22,10 @@ proc result {ok item detail} {
 }
 
 # Count standard cells by threshold voltage
-# Taps, fill and decap cells carry no logic and stay out of the count.
+# Taps, fill and decap cells carry no logic and stay out of the count, and so do the unused spares.
 set vt_counts {L 0 R 0 SL 0}
 set physical 0
+set spares 0
 set unknown {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
@@ -32,6 +33,10 @@ foreach inst [[block] getInsts] {
   if {$type eq "BLOCK"} continue
   if {[regexp {WELLTAP|SPACER|ENDCAP|ANTENNA} $type] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     incr physical
+    continue
+  }
+  if {[spare_cell $inst]} {
+    incr spares
     continue
   }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
@@ -44,9 +49,9 @@ set slvt_max_pct 32.0
 set cells [expr {[dict get $vt_counts L] + [dict get $vt_counts R] + [dict get $vt_counts SL] + [llength $unknown]}]
 set slvt_pct [expr {$cells ? 100.0 * [dict get $vt_counts SL] / $cells : 0.0}]
 result [expr {$cells > 0 && $slvt_pct <= $slvt_max_pct && [llength $unknown] == 0}] "vt mix" \
-  [format "SLVT %d of %d cells (%.1f%%, at most %.0f%%), LVT %d, RVT %d, %d physical cells left out%s" \
+  [format "SLVT %d of %d cells (%.1f%%, at most %.0f%%), LVT %d, RVT %d, %d physical cells and %d spares left out%s" \
     [dict get $vt_counts SL] $cells $slvt_pct $slvt_max_pct [dict get $vt_counts L] [dict get $vt_counts R] \
-    $physical [expr {[llength $unknown] ? ", no Vt for [lrange [lsort -unique $unknown] 0 4]" : ""}]]
+    $physical $spares [expr {[llength $unknown] ? ", no Vt for [lrange [lsort -unique $unknown] 0 4]" : ""}]]
 
 # Find a gate held open by a tie cell
 proc enable_tied {gate} {
@@ -96,7 +101,10 @@ proc clock_source {iterm} {
 }
 
 # Check the share of gated flops
+# An unused spare flop has its clock tied low and is counted apart. A spare flop that an ECO connected counts as a
+# design flop, so its clock must come from a gate or a port.
 set flops 0
+set spare_flops 0
 set sources {gate 0 tied 0 port 0 other 0 open 0}
 set gates {}
 set ungated {}
@@ -104,6 +112,10 @@ set strays {}
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF|DFF|ASYNC_DFF)} $master]} continue
+  if {[spare_cell $inst]} {
+    incr spare_flops
+    continue
+  }
   incr flops
   lassign [clock_source [$inst findITerm CLK]] kind name
   dict incr sources $kind
@@ -118,10 +130,10 @@ set gated_min_pct 85.0
 set gated_pct [expr {$flops ? 100.0 * [dict get $sources gate] / $flops : 0.0}]
 set ungated_text [join [lmap {source count} $ungated {format "%d on %s" $count $source}] ", "]
 result [expr {$flops > 0 && $gated_pct >= $gated_min_pct && [llength $strays] == 0}] "gated flops" \
-  [format "%d of %d flops behind %d clock gates (%.1f%%, at least %.0f%%), ungated %s%s" \
+  [format "%d of %d flops behind %d clock gates (%.1f%%, at least %.0f%%), ungated %s%s, %d spare flops left out" \
     [dict get $sources gate] $flops [dict size $gates] $gated_pct $gated_min_pct \
     [expr {$ungated_text eq "" ? "none" : $ungated_text}] \
-    [expr {[llength $strays] ? ", [llength $strays] on other drivers, first: [lindex $strays 0]" : ""}]]
+    [expr {[llength $strays] ? ", [llength $strays] on other drivers, first: [lindex $strays 0]" : ""}] $spare_flops]
 
 # Read the layer limit of the level
 set limits [open signoff/$level.limits.toml]

@@ -337,13 +337,22 @@ foreach {clock_name ports} $scan_chains {
   result [expr {$spread <= $check_chain_imbalance && [llength $ports] == $wanted}] "scan balance $clock_name" \
     "[llength $ports] chains (want $wanted) of $lengths flops (spread $spread, at most $check_chain_imbalance)"
 }
+
+# Count the scan flops
+# Unused spare flops stay off the chains and are counted apart. A spare_ flop whose output is connected is a design
+# flop and must be on a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [[block] getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[spare_cell $inst]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
-result [expr {$scan_flops == $on_chains}] "scan coverage" "$on_chains of $scan_flops scan flops on chains"
+result [expr {$scan_flops == $on_chains}] "scan coverage" \
+  "$on_chains of $scan_flops design scan flops on chains, $spare_flops spare flops left out"
 
 # Check routing layers
 set top_layer [[[ord::get_db] getTech] findLayer $check_top_layer]

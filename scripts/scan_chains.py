@@ -12,6 +12,8 @@ SCAN_FLOP = re.compile(r"^SDF")
 FALLING_FLOP = re.compile(r"^SDFL")
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SPARE_PREFIX = "spare_"
+FLOP_OUTPUTS = ("Q", "QN")
 
 
 class Netlist:
@@ -163,6 +165,18 @@ class Netlist:
         nets = self.pins[instance].get(pin, [])
         return self.find(nets[len(nets) - 1 - bit]) if nets else None
 
+    # An unused spare flop has the spare prefix and drives nothing; once its output is connected it is a design flop
+    def spare_flop(self, instance):
+        if not instance.lstrip("\\").startswith(SPARE_PREFIX):
+            return False
+        for pin in FLOP_OUTPUTS:
+            net = self.net_of(instance, pin)
+            if net is None:
+                continue
+            if self.port_bits.get(net) or any(load[0] != instance for load in self.loads.get(net, [])):
+                return False
+        return True
+
     # Follow a net through buffers and inverters to the next chain elements
     def next_elements(self, net, wanted_out, inversions=0, depth=0):
         found = []
@@ -237,8 +251,10 @@ def check_level(netlist, report, block_chains, label):
     count = len(netlist.bits(SCAN_IN))
     chains = []
     failed = 0
+    owns = []
     for chain in range(count):
         own, length, inversions, problem = netlist.walk(chain, block_chains)
+        owns.append(own)
         wanted = lengths.get(chain, 0)
         figures = f"{length} flops ({own} own, {wanted} in the stitching report), {inversions} inversions"
         if problem is None and own == wanted:
@@ -247,6 +263,18 @@ def check_level(netlist, report, block_chains, label):
             failed += 1
             print(f"FAIL {label} chain {chain}: {figures}{', ' + problem if problem else ''}")
         chains.append((length, inversions))
+
+    # Every design scan flop must be on a chain
+    on_chains = sum(owns)
+    flops = [instance for instance, master in netlist.masters.items() if SCAN_FLOP.match(master)]
+    spares = [instance for instance in flops if netlist.spare_flop(instance)]
+    design = len(flops) - len(spares)
+    figures = f"{on_chains} of {design} design scan flops on chains, {len(spares)} spare flops left out"
+    if on_chains == design:
+        print(f"PASS {label} scan coverage: {figures}")
+    else:
+        failed += 1
+        print(f"FAIL {label} scan coverage: {figures}")
     return chains, failed
 
 

@@ -1,4 +1,4 @@
-# Slice utilization at placement and after routing
+# Slice utilization at placement and after routing, with and without the spares
 
 UTILIZATION_REPORT ?= $(call run_dir,cse_slice)/reports/utilization.txt
 UTILIZATION_STAGES = place final
@@ -16,9 +16,10 @@ slice-utilization:
 	  log=$(call run_dir,cse_slice)/logs/utilization_$$stage.log; \
 	  echo "cse_slice-$(REVISION): measuring utilization of $$stage.odb"; \
 	  $(call cells_env,cse_slice) DATABASE=$(call run_dir,cse_slice)/$$stage.odb STAGE=$$stage \
-	    $(call pnr_run,scripts/utilization.tcl,$$log) > /dev/null 2>&1 && grep -q "^utilization $$stage:" $$log || \
+	    $(call pnr_run,scripts/utilization.tcl,$$log) > /dev/null 2>&1 && grep -q "^utilization $$stage:" $$log && \
+	    grep -q "^utilization $$stage without spares:" $$log || \
 	    { grep -i 'error' $$log | tail -n 5; echo "slice-utilization: $$stage failed, see $$log"; exit 1; }; \
-	  grep "^utilization $$stage:" $$log >> $(UTILIZATION_REPORT).new; \
+	  grep "^utilization $$stage\( without spares\)\?:" $$log >> $(UTILIZATION_REPORT).new; \
 	done
 	@mv $(UTILIZATION_REPORT).new $(UTILIZATION_REPORT)
 	@cat $(UTILIZATION_REPORT)

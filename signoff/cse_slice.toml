@@ -5,11 +5,12 @@ design = "designs/cse_slice-$revision.json"
 
 [vars]
 revision = "base"
+build = "build"
 
 [files]
-synth = "build/cse_slice-$revision/synth/synth.v"
-def = "build/cse_slice-$revision/final.def"
-gds = "build/cse_slice-$revision/final.gds"
+synth = "$build/cse_slice-$revision/synth/synth.v"
+def = "$build/cse_slice-$revision/final.def"
+gds = "$build/cse_slice-$revision/final.gds"
 
 [[mode]]
 name = "func"
@@ -87,4 +88,4 @@ plusargs = ["+seed=1"]
 # The committed abstract is the top's and the chip's view of the slice
 [[rebuilt]]
 committed = "views/cse_slice.lef"
-built = "build/cse_slice-$revision/abstract/cse_slice.lef"
+built = "$build/cse_slice-$revision/abstract/cse_slice.lef"

@@ -22,9 +22,9 @@ model = ["models/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "cse_slice"
-lef = "build/cse_slice-$revision/abstract/cse_slice.lef"
-gds = "build/cse_slice-$revision/final.gds"
-lib = { slow = "build/cse_slice-$revision/abstract/cse_slice.slow.lib", typical = "build/cse_slice-$revision/abstract/cse_slice.typical.lib", fast = "build/cse_slice-$revision/abstract/cse_slice.fast.lib" }
+lef = "$build/cse_slice-$revision/abstract/cse_slice.lef"
+gds = "$build/cse_slice-$revision/final.gds"
+lib = { slow = "$build/cse_slice-$revision/abstract/cse_slice.slow.lib", typical = "$build/cse_slice-$revision/abstract/cse_slice.typical.lib", fast = "$build/cse_slice-$revision/abstract/cse_slice.fast.lib" }
 
 # Budgets the specification leaves open, derived in the plan
 [[timing.port]]

@@ -5,8 +5,9 @@ design = "designs/cse_top-$revision.json"
 
 [vars]
 revision = "base"
+build = "build"
 
 [files]
-synth = "build/cse_top-$revision/synth/synth.v"
-def = "build/cse_top-$revision/final.def"
-gds = "build/cse_top-$revision/final.gds"
+synth = "$build/cse_top-$revision/synth/synth.v"
+def = "$build/cse_top-$revision/final.def"
+gds = "$build/cse_top-$revision/final.gds"

@@ -1,0 +1,90 @@
+# Spare field checks
+
+# The top's field is always listed by the base-layer top, whose spares a metal-only ECO may then use.
+SPARES_TOP_DIR = $(if $(TOP_RUN_DIR),$(TOP_RUN_DIR),$(call run_dir,cse_top))
+SPARES_BAD_DIR = $(call run_dir,cse_slice)/spares_bad
+
+.PHONY: check-spares check-spares-slice check-spares-top check-spares-bad
+
+check-spares: check-spares-slice check-spares-top
+
+# Arguments: level, database, field list, folder
+define spares_check
+	@test -f $(strip $(2)) || { echo "check-spares: $(strip $(2)) is missing"; exit 1; }
+	@echo "$(1)-$(REVISION): checking the spare field of $(strip $(2))"
+	@mkdir -p $(strip $(4))/reports; log=$(strip $(4))/reports/check_spares.log; \
+	  $(call cells_env,$(1)) DATABASE=$(strip $(2)) SPARES_FIELD=$(strip $(3)) \
+	    $(call pnr_run,scripts/check_spares.tcl,$$log) > /dev/null 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|field)' $$log | tee $(strip $(4))/reports/check_spares.txt; \
+	  [ $$status -eq 0 ] && grep -q '^[0-9]* passed, 0 failed$$' $$log || \
+	    { grep -i 'error' $$log; echo "$(1)-$(REVISION): spare field check failed"; exit 1; }
+endef
+
+check-spares-slice:
+	$(call spares_check,cse_slice,$(call run_dir,cse_slice)/$(CHECK_STAGE).odb,\
+	  $(call run_dir,cse_slice)/reports/spares.txt,$(call run_dir,cse_slice))
+
+check-spares-top:
+	$(call spares_check,cse_top,$(SPARES_TOP_DIR)/$(CHECK_STAGE).odb,$(call run_dir,cse_top)/reports/spares.txt,\
+	  $(SPARES_TOP_DIR))
+
+# Damage a copy of the slice's layout
+# Arguments: case, database, damaged database, further settings
+define spares_damage
+	@mkdir -p $(SPARES_BAD_DIR)
+	@$(call cells_env,cse_slice) SPARES_CASE=$(1) DATABASE=$(strip $(2)) BAD_DATABASE=$(strip $(3)) $(4) \
+	  $(call pnr_run,tests/cases/spares_bad.tcl,$(SPARES_BAD_DIR)/$(1).log) > /dev/null 2>&1 || \
+	  { tail -n 20 $(SPARES_BAD_DIR)/$(1).log; echo "check-spares-bad: the $(1) case could not be made"; exit 1; }
+	@grep '^spares-bad:' $(SPARES_BAD_DIR)/$(1).log
+endef
+
+# Run a check that must fail on the given item and on no other
+# Arguments: name, script, damaged database, log, expected line
+define spares_bad_check
+	@log=$(strip $(4)); \
+	if $(call cells_env,cse_slice) DATABASE=$(strip $(3)) $(call pnr_run,$(strip $(2)),$$log) > /dev/null 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $$log; echo "$(1): the check passed a damaged layout"; exit 1; fi; \
+	grep -E '^FAIL' $$log; \
+	grep -q '$(strip $(5))' $$log || { tail -n 20 $$log; echo "$(1): failed, but not on $(strip $(5))"; exit 1; }; \
+	[ "$$(grep -c '^FAIL' $$log)" -eq 1 ] || { echo "$(1): other items failed too"; exit 1; }; \
+	echo "$(1): failed as it must"
+endef
+
+# Name the first spare of a kind in the slice's field
+first_spare = $(shell awk '$$1 ~ /_$(1)$$/ {print $$1; exit}' $(call run_dir,cse_slice)/reports/spares.txt 2> /dev/null)
+
+# Move a spare, remove a spare, use a spare flop with its clock on the tie, and rename a design flop spare_
+# The field check reads the stage's layout, and the floorplan check the placed one. The renamed flop is taken off its
+# chain, as a stitcher that trusted the prefix alone would, while its output keeps its loads.
+check-spares-bad: field = $(call run_dir,cse_slice)/reports/spares.txt
+check-spares-bad: database = $(call run_dir,cse_slice)/$(CHECK_STAGE).odb
+check-spares-bad: scan_log = $(SPARES_BAD_DIR)/renamed_scan.log
+check-spares-bad:
+	@for file in $(field) $(database) $(call run_dir,cse_slice)/place.odb $(SLICE_CHAINS); do \
+	  test -f $$file || { echo "check-spares-bad: $$file is missing"; exit 1; }; done
+	@echo "cse_slice-$(REVISION): damaging the spare field of $(database), which the checks must fail"
+	$(call spares_damage,moved,$(database),$(SPARES_BAD_DIR)/moved.odb,SPARE=$(call first_spare,flop))
+	$(call spares_bad_check,check-spares-bad moved,scripts/check_spares.tcl,$(SPARES_BAD_DIR)/moved.odb,\
+	  $(SPARES_BAD_DIR)/moved_check.log,^FAIL spares in place:)
+	$(call spares_damage,removed,$(database),$(SPARES_BAD_DIR)/removed.odb,SPARE=$(call first_spare,nand))
+	$(call spares_bad_check,check-spares-bad removed,scripts/check_spares.tcl,$(SPARES_BAD_DIR)/removed.odb,\
+	  $(SPARES_BAD_DIR)/removed_check.log,^FAIL spares present:)
+	$(call spares_damage,used,$(database),$(SPARES_BAD_DIR)/used.odb,SPARE=$(call first_spare,flop))
+	$(call spares_bad_check,check-spares-bad used,scripts/check_cells.tcl,$(SPARES_BAD_DIR)/used.odb,\
+	  $(SPARES_BAD_DIR)/used_check.log,^FAIL gated flops: .*first: spare_)
+	$(call spares_damage,renamed,$(call run_dir,cse_slice)/place.odb,$(SPARES_BAD_DIR)/renamed_place.odb,\
+	  CHAINS=$(SLICE_CHAINS) BAD_CHAINS=$(SPARES_BAD_DIR)/renamed_place_chains.txt)
+	$(call spares_bad_check,check-spares-bad renamed (floorplan),scripts/check_floorplan.tcl,\
+	  $(SPARES_BAD_DIR)/renamed_place.odb,$(SPARES_BAD_DIR)/renamed_place_check.log,^FAIL scan coverage:)
+	$(call spares_damage,renamed,$(database),$(SPARES_BAD_DIR)/renamed.odb,CHAINS=$(SLICE_CHAINS) \
+	  BAD_CHAINS=$(SPARES_BAD_DIR)/renamed_chains.txt BAD_NETLIST=$(SPARES_BAD_DIR)/renamed.v)
+	@if python3 scripts/scan_chains.py --netlist $(SPARES_BAD_DIR)/renamed.v \
+	    --report $(SPARES_BAD_DIR)/renamed_chains.txt --out $(SPARES_BAD_DIR)/renamed_chains.svh > $(scan_log) 2>&1; then \
+	  cat $(scan_log); echo "check-spares-bad renamed (scan shift): the check passed a damaged netlist"; exit 1; fi; \
+	grep -E '^FAIL' $(scan_log); \
+	grep -q '^FAIL cse_slice scan coverage:' $(scan_log) || { tail -n 20 $(scan_log); \
+	  echo "check-spares-bad renamed (scan shift): failed, but not on scan coverage"; exit 1; }; \
+	[ "$$(grep -c '^FAIL' $(scan_log))" -eq 1 ] || \
+	  { echo "check-spares-bad renamed (scan shift): other chains failed too"; exit 1; }; \
+	echo "check-spares-bad renamed (scan shift): failed as it must"
+	@echo "check-spares-bad: every damaged input failed as it must"
