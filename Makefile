@@ -52,10 +52,13 @@ check-floorplan: slice-check check-floorplan-bad
 
 # Sign off both revisions at both levels from a clean checkout
 # Each revision signs off its slice first, since the top's check of its levels needs the slice's passing run. The
-# project's own checks then run on the final databases, and last the two revisions' outlines and pins are compared.
-# With make -j2 the two revisions run side by side, each in order, and each sign-off run takes SIGNOFF_CORES.
+# base-layer top follows (the release 1.0 configuration path with the spare field), then its metal-only ECO, which is
+# signed off as cse_top-REV-eco1. The project's own checks then run on the final databases of the slice and of both
+# tops, and last the two revisions' outlines and pins are compared. With make -j2 the two revisions run side by side,
+# each in order, and each sign-off run takes SIGNOFF_CORES.
 SIGNOFF_RECORD ?=
 SIGNOFF_CORES ?= 7
+ECO_TOP = cse_top-$(REVISION)-eco1
 
 # A recording run takes the revisions one after the other. Both runs rewrite runs/signoff.csv when they end, and side
 # by side the second dropped the first one's rows.
@@ -71,7 +74,7 @@ signoff-base signoff-varlen:
 	$(MAKE) -j1 signoff-revision REVISION=$(@:signoff-%=%)
 
 # A failed sign-off or check does not stop the steps after it, so that every figure is measured, and the target
-# fails at its end.
+# fails at its end. The base-layer top's sign-off is open on the rows of signoff/pending, and exits 0 then.
 signoff-revision: synth-slice slice-gds slice-abstract
 	@failed=""; \
 	$(SIGNOFF) run signoff/cse_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
@@ -79,25 +82,31 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	$(MAKE) synth-top top-gds || exit 1; \
 	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
 	  failed="$$failed cse_top-$(REVISION)"; \
+	$(MAKE) synth-top-eco1 top-eco1 top-eco1-bad || exit 1; \
+	$(SIGNOFF) run signoff/cse_top-eco1.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
+	  failed="$$failed $(ECO_TOP)"; \
 	$(MAKE) slice-extract top-extract || exit 1; \
-	$(MAKE) -k checks flat-timing flat-timing-bad idle-power idle-power-bad slice-utilization hold-buffers \
-	  recover-bad CHECK_STAGE=final || failed="$$failed checks-$(REVISION)"; \
+	$(MAKE) -k checks check-spares check-spares-bad slice-utilization recover-bad CHECK_STAGE=final || \
+	  failed="$$failed checks-$(REVISION)"; \
+	$(MAKE) -k checks flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers compare-pins-eco \
+	  CHECK_STAGE=final CHECK_TOP=$(ECO_TOP) || failed="$$failed checks-$(REVISION)-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(REVISION) passed at both levels with the project's checks"
+	echo "signoff: $(REVISION) passed at both levels and on the ECO'd top with the project's checks"
 
 # Continuous integration
-# Bench, mutants and coverage on both levels, the bench in the four-state simulator with the RTL's assertions, then the
-# slice's synthesis and placement, its equivalence with the RTL, the early sign-off of both levels, and the checks
-# of floorplan, flow, cells, scan shift and reset on good and bad inputs.
+# Bench, mutants and coverage on both levels, the top's on its fixed RTL, the bench in the four-state simulator with
+# the RTL's assertions, then the slice's synthesis and placement, its equivalence with the RTL, the early sign-off of
+# both levels, and the checks of floorplan, flow, cells, scan shift, reset and the spare field on good and bad inputs.
 ci:
 	$(SIGNOFF) run signoff/cse_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_slice-base.ci
-	$(SIGNOFF) run signoff/cse_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top-base.ci
+	$(SIGNOFF) run signoff/cse_top-eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top-base-eco1.ci
 	$(MAKE) sim sim-bad
 	$(MAKE) synth-top
 	$(MAKE) early
 	$(MAKE) equiv-placed
 	$(MAKE) check-floorplan check-flow-bad
 	$(MAKE) check-cells-slice check-cells-bad scan-shift-slice scan-shift-bad reset-x-rtl reset-x-slice reset-x-bad
+	$(MAKE) check-spares-slice check-spares-bad
 
 # Run every bench run in the four-state simulator, with the RTL's assertions on
 # The RTL checks take the fixed RTL of the ECO'd top, and SIM_DESIGN=cse_top-base runs the base-layer top's.
@@ -128,15 +137,18 @@ sim-bad: $(SIM_DIR)/files.f
 # Each check runs on the placed databases and netlists unless CHECK_STAGE names a later stage. They are read as
 # they stand, so run make place first.
 CHECK_STAGE ?= place
-CHECK_DIR = build/checks-$(REVISION)
+# The checks read the base-layer top, or the ECO'd top with CHECK_TOP=cse_top-$(REVISION)-eco1
+CHECK_TOP ?= cse_top-$(REVISION)
+TOP_RUN_DIR = $(RUN_ROOT)/$(CHECK_TOP)
+CHECK_DIR = build/checks-$(CHECK_TOP:cse_top-%=%)
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 NETLIST_MODELS = $(wildcard models/cells/*.v) $(wildcard models/macros/*.v)
 RTL_CHECK_FILES = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json files | grep -v '^tb/'
 SLICE_CHECK_NETLIST = $(call run_dir,cse_slice)/$(CHECK_STAGE).v
-TOP_CHECK_NETLIST = $(call run_dir,cse_top)/$(CHECK_STAGE).v
+TOP_CHECK_NETLIST = $(TOP_RUN_DIR)/$(CHECK_STAGE).v
 TOP_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 SLICE_CHAINS = $(call run_dir,cse_slice)/reports/scan_chains.txt
-TOP_CHAINS = $(call run_dir,cse_top)/reports/scan_chains.txt
+TOP_CHAINS = $(TOP_RUN_DIR)/reports/scan_chains.txt
 
 .PHONY: checks check-cells check-cells-slice check-cells-top check-cells-bad scan-shift scan-shift-slice \
   scan-shift-top scan-shift-bad reset-x reset-x-rtl reset-x-slice reset-x-chip reset-x-bad
@@ -146,23 +158,23 @@ checks: check-cells check-cells-bad scan-shift scan-shift-bad reset-x reset-x-ba
 # Run the layout checks on THREADS rather than the flow's FLOW_THREADS
 cells_env = $(call stage_env,$(1)) FLOW_THREADS=$(THREADS)
 
-# Arguments: level, database
+# Arguments: level, database, folder
 define cells_check
 	@test -f $(2) || { echo "check-cells: $(2) is missing"; exit 1; }
 	@echo "$(1)-$(REVISION): checking cells, clock gates and layers of $(2)"
-	@log=$(call run_dir,$(1))/reports/check_cells.log; \
+	@mkdir -p $(3)/reports; log=$(3)/reports/check_cells.log; \
 	  $(call cells_env,$(1)) DATABASE=$(2) $(call pnr_run,scripts/check_cells.tcl,$$log) > /dev/null 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)' $$log | tee $(call run_dir,$(1))/reports/check_cells.txt; \
+	  grep -E '^(PASS|FAIL)' $$log | tee $(3)/reports/check_cells.txt; \
 	  [ $$status -eq 0 ] || { grep -i 'error' $$log; echo "$(1)-$(REVISION): cell check failed"; exit 1; }
 endef
 
 check-cells: check-cells-slice check-cells-top
 
 check-cells-slice:
-	$(call cells_check,cse_slice,$(call run_dir,cse_slice)/$(CHECK_STAGE).odb)
+	$(call cells_check,cse_slice,$(call run_dir,cse_slice)/$(CHECK_STAGE).odb,$(call run_dir,cse_slice))
 
 check-cells-top:
-	$(call cells_check,cse_top,$(call run_dir,cse_top)/$(CHECK_STAGE).odb)
+	$(call cells_check,cse_top,$(TOP_RUN_DIR)/$(CHECK_STAGE).odb,$(TOP_RUN_DIR))
 
 # Damage the slice's cell mix, clock gating and layers
 check-cells-bad:
@@ -298,7 +310,8 @@ reset-x-bad:
 .PHONY: hold-buffers
 hold-buffers:
 	@for level in cse_slice cse_top; do \
-	  folder=$(RUN_ROOT)/$$level-$(REVISION); database=$$folder/$(CHECK_STAGE).odb; \
+	  folder=$(RUN_ROOT)/$$level-$(REVISION); [ $$level = cse_slice ] || folder=$(TOP_RUN_DIR); \
+	  database=$$folder/$(CHECK_STAGE).odb; \
 	  test -f $$database || { echo "hold-buffers: $$database is missing"; exit 1; }; \
 	  LEVEL=$$level REVISION=$(REVISION) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
 	    DATABASE=$$database REPORT=$$folder/reports/hold_buffers.txt \
@@ -306,6 +319,22 @@ hold-buffers:
 	    { tail -n 20 $$folder/logs/hold_buffers.log; exit 1; }; \
 	  cat $$folder/reports/hold_buffers.txt; \
 	done
+
+# Global-route estimates against extraction
+# The tables of runs/top-route-rc.rst, from the routed database of CORRELATE_LEVEL, which holds its global routes
+CORRELATE_LEVEL ?= cse_top
+CORRELATE_DIR = $(call run_dir,$(CORRELATE_LEVEL))/correlate
+
+.PHONY: correlate-parasitics
+correlate-parasitics:
+	@test -f $(call run_dir,$(CORRELATE_LEVEL))/route.odb || \
+	  { echo "correlate-parasitics: $(call run_dir,$(CORRELATE_LEVEL))/route.odb is missing"; exit 1; }
+	@rm -rf $(CORRELATE_DIR) && mkdir -p $(CORRELATE_DIR)
+	@echo "$(CORRELATE_LEVEL)-$(REVISION): timing the global routes and the extracted wires"
+	@$(call stage_env,$(CORRELATE_LEVEL)) FLOW_THREADS=$(THREADS) CORRELATE_DB=$(call run_dir,$(CORRELATE_LEVEL))/route.odb \
+	  CORRELATE_DIR=$(CORRELATE_DIR) $(call pnr_run,scripts/correlate_parasitics.tcl,$(CORRELATE_DIR)/correlate.log) \
+	  > /dev/null 2>&1 || { tail -n 20 $(CORRELATE_DIR)/correlate.log; echo "correlate-parasitics: failed"; exit 1; }
+	@python3 scripts/correlate_parasitics.py $(CORRELATE_DIR)
 
 # Flat timing through the hierarchy
 include scripts/flat.mk
@@ -318,6 +347,9 @@ include scripts/compare.mk
 
 # Slice utilization
 include scripts/utilization.mk
+
+# Spare field
+include scripts/spares.mk
 
 # Hand-off views
 include scripts/handoff.mk

@@ -18,7 +18,9 @@ Level      Module                            Instances         Planned cells  Si
 Slice      ``cse_slice``                     ``u_slice0`` to   20,600         ``cse_slice-base``,
                                              ``u_slice7``                     ``cse_slice-varlen``
 Top        ``cse_top`` (own logic only)      1                 16,800         ``cse_top-base``,
-                                                                              ``cse_top-varlen``
+                                                                              ``cse_top-varlen`` (base layers);
+                                                                              ``cse_top-base-eco1``,
+                                                                              ``cse_top-varlen-eco1`` (released)
 ========== ================================= ================= ============== ================================
 
 Two revisions are built from one tree. ``base`` packs fixed 144-bit records (rtl/cse_packer_base.sv), and ``varlen``
@@ -400,3 +402,46 @@ packer was synthesized and counted before the freeze (see Size), and the slice o
 one pin file. The RTL changed once after the freeze, at commit 7a166ed, for finding F4 of the design review: the
 staging unit keeps each row it reads in flops instead of relying on the macro holding its output. Any later change
 to the RTL needs a reason from a report, a review finding or a failing test.
+
+The RTL changed a second time for release 1.1, for finding L6: the transmitter loads the busy bit of a status word as
+the flag will be after the load edge (runs/eco1.rst). The failing bench step ``status_after_done`` is the reason. The
+base layers keep the release 1.0 transmitter and top (rtl/release-1.0), and the fix reaches the tops as a metal-only
+ECO.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry a field of spare cells, so that a fix found once the base layers are fixed can be made in metal
+alone. A cluster holds two inverters, NAND2, NOR2, AOI22 and OAI22 (enables and two-way selects), XOR2 (compares), a
+buffer, a scan flop (SDFHx1, for a new state bit) and the tie cell that holds the cluster's inputs, all LVT, in a block
+of two rows 2.43 um wide (1.21 um2). The spares stage places the clusters after the macros, taps and grid and before
+global placement, each at the legal place nearest its grid point, and fixes them.
+
+================================= ======================== ======================== ==========================
+Item                              Slice                    Top                      Derivation
+================================= ======================== ======================== ==========================
+Grid                              15.12 x 14.04 um         two rows in the spine,   every standard cell within
+                                                           30.24 um apart along it  about 15 um of a cluster in
+                                                                                    the slice, 30 um in the
+                                                                                    spine
+Clusters                          40                       44                       about 1% of the level's
+                                                                                    cell area (4,177 and
+                                                                                    4,963 um2 in release 1.0)
+================================= ======================== ======================== ==========================
+
+The top's strips, which hold the port and hold buffers of the slices' update inputs, have no clusters. Every spare is
+named ``spare_<column>_<row>_<kind>``, its inputs are on the cluster's tie, its outputs are open and the flop's clock is
+tied low, so the field draws only leakage and joins no scan chain. A cell with the prefix and an open output is a
+spare: scan stitching leaves it out, the floorplan, cell and scan-shift checks count it apart, repair holds the spare
+gates and their tie nets so that no tie is split, recovery skips it, and the dangling-cell cleanup keeps it. A spare
+whose output an ECO connects is a design cell from then on. ``make check-spares`` checks that the final layout holds
+the whole placed field.
+
+A metal-only ECO starts from a copy of the base-layer top's final database, fill included (``frozen.start.odb`` in
+``cse_top-REV-eco1``). It writes the fix as connections of spare pins to existing nets and cuts of existing
+connections, creates, deletes, moves or resizes no instance, and runs no repair or recovery. It reroutes the touched
+nets with incremental global and detailed routing, then extracts and times every corner, and lists every net that the
+router changed against its own list. The ECO'd tops are signed off with the sign-off's frozen check (base layers,
+pins and outline kept, and the layers that the routing left unchanged). An ECO that uses a spare flop must clock it
+from an ungated leaf whose sinks have hold slack to spare at FF, time hold on every sink of that leaf, and link the
+flop into a scan chain by rewiring SE, SI and QN, because no hold buffer can be added in metal.

@@ -296,6 +296,22 @@ proc reach_band {scope} {
   return [list $low $high]
 }
 
+# Sum the timing of the loaded corners
+proc corner_lines {label} {
+  set lines {}
+  foreach corner {slow typical fast} {
+    set scene [sta::find_scene $corner]
+    set line [format "%-10s %-8s setup wns %6.1f ps, tns %8.1f ps, hold wns %6.1f ps, tns %8.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    report_step $line
+    lappend lines $line
+  }
+  return $lines
+}
+
 # Measure the tree at one corner
 # Each register's latency is taken midway between its early and late arrival. Clock gates and memories are left out.
 proc clock_spread {clock corner} {

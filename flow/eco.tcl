@@ -13,22 +13,6 @@ set_dont_use $design_dont_use
 set_routing_layers -signal [join $design_signal_layers -] -clock [join $design_clock_layers -]
 puts "stage input: $run_dir/route.odb"
 
-# Sum the timing by corner
-proc corner_lines {label} {
-  set lines {}
-  foreach corner {slow typical fast} {
-    set scene [sta::find_scene $corner]
-    set line [format "%-10s %-8s setup wns %6.1f ps, tns %8.1f ps, hold wns %6.1f ps, tns %8.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    report_step $line
-    lappend lines $line
-  }
-  return $lines
-}
-
 proc limit_line {label} {
   set line [format "%-10s limit violations: slew %d, capacitance %d, fanout %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -197,10 +181,6 @@ report_step "antenna violations: $antennas"
 if {$antennas > 0} {
   error "eco: $antennas antenna violations"
 }
-
-# Write the final layout before extraction
-# Extraction drops the patches that the router added, so the layout is saved first.
-save_stage final
 
 # Time every corner on the extracted layout
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -16,8 +16,7 @@ $(eval $(call recover_rules,cse_slice))
 $(eval $(call recover_rules,cse_top))
 
 # Copy the recovery's layout to the final one
-# The ECO stage writes a final layout of its own, so the copy is made wherever the contents differ, and only there,
-# so that an unchanged layout redoes nothing after it.
+# The copy is made only where the contents differ, so that an unchanged layout redoes nothing after it.
 define final_layout
 @for suffix in odb def; do \
   cmp -s $(call run_dir,$(1))/recover.$$suffix $(call run_dir,$(1))/final.$$suffix || \

@@ -14,21 +14,6 @@ set_dont_use $design_dont_use
 set_routing_layers -signal [join $design_signal_layers -] -clock [join $design_clock_layers -]
 puts "stage input: $input"
 
-proc corner_lines {label} {
-  set lines {}
-  foreach corner {slow typical fast} {
-    set scene [sta::find_scene $corner]
-    set line [format "%-8s %-8s setup wns %6.1f ps, tns %8.1f ps, hold wns %6.1f ps, tns %8.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    report_step $line
-    lappend lines $line
-  }
-  return $lines
-}
-
 proc worst_slacks {} {
   set slacks {}
   foreach corner {slow typical fast} {

@@ -62,3 +62,44 @@ compare-pins-bad:
 	@rm -f $(COMPARE_BAD_DIR)/missing.def
 	@echo "compare-pins-bad: comparing with $(COMPARE_BAD_DIR)/missing.def, which does not exist"
 	$(call compare_bad,missing,$(COMPARE_BAD_DIR)/missing.def,^FAIL read missing: .*missing.def is missing)
+
+# Compare the ECO'd top with its base layers and with release 1.0
+# Release 1.0 is built from its own commit in RELEASE_DIR, through the slice's layout and the top's floorplan, which
+# fixes the top's outline and pins. Its flow runs in RELEASE_DIR/src with the build folder as its parent, named
+# relative there and absolute for synthesis, as in a checkout. Each comparison must pass on both PASS lines.
+RELEASE_COMMIT ?= 5141db6
+RELEASE_DIR ?= $(RUN_ROOT)/release-1.0
+RELEASE_RUN = $(abspath $(RELEASE_DIR))
+ECO_TOP_DEF = $(RUN_ROOT)/cse_top-$(REVISION)-eco1/final.def
+
+.PHONY: compare-pins-eco release-floorplans
+
+$(RELEASE_DIR)/src/Makefile:
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@git archive $(RELEASE_COMMIT) | tar -x -C $(@D)
+	@echo "compare-pins-eco: release 1.0 (commit $(RELEASE_COMMIT)) unpacked in $(@D)"
+
+release-floorplans: $(RELEASE_DIR)/src/Makefile
+	@echo "compare-pins-eco: building release 1.0 of $(REVISION) to the top's floorplan"
+	@$(MAKE) -C $(RELEASE_DIR)/src REVISION=$(REVISION) RUN_ROOT=.. BUILD=$(RELEASE_RUN) \
+	  synth-slice slice-abstract synth-top ../cse_top-$(REVISION)/floorplan.odb \
+	  > $(RELEASE_RUN)/build-$(REVISION).log 2>&1 || \
+	  { tail -n 20 $(RELEASE_RUN)/build-$(REVISION).log; echo "compare-pins-eco: the release 1.0 build failed"; exit 1; }
+
+# Arguments: label, first name, second name, first DEF, second DEF
+define compare_pair
+	echo "cse_top: comparing the outline and pins of $(4) ($(2)) and $(5) ($(3))"; \
+	  out=$(COMPARE_DIR)/cse_top-$(1).txt; \
+	  python3 scripts/compare_pins.py --names $(2) $(3) $(4) $(5) > $$out 2>&1; status=$$?; \
+	  $(call compare_lines,$$out); \
+	  if [ $$status -ne 0 ] || grep -q '^FAIL' $$out || [ "$$(grep -c '^PASS' $$out)" -ne 2 ]; then \
+	    echo "compare-pins-eco: $(2) and $(3) differ or were not read, see $$out"; failed=1; \
+	  else echo "compare-pins-eco: $(2) and $(3) have the same outline and pins"; fi
+endef
+
+compare-pins-eco: release-floorplans
+	@mkdir -p $(COMPARE_DIR)
+	@failed=0; \
+	$(call compare_pair,$(REVISION)-eco1-base-layers,eco1,base-layers,$(ECO_TOP_DEF),$(RUN_ROOT)/cse_top-$(REVISION)/final.def); \
+	$(call compare_pair,$(REVISION)-eco1-release-1.0,eco1,release-1.0,$(ECO_TOP_DEF),$(RELEASE_DIR)/cse_top-$(REVISION)/floorplan.def); \
+	[ $$failed -eq 0 ]

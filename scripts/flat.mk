@@ -2,7 +2,7 @@
 
 FLAT_DIR = $(CHECK_DIR)/flat
 FLAT_SLICE_SPEF = $(call run_dir,cse_slice)/final.spef
-FLAT_TOP_SPEF = $(call run_dir,cse_top)/final.spef
+FLAT_TOP_SPEF = $(TOP_RUN_DIR)/final.spef
 
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast typical
@@ -12,7 +12,7 @@ FLAT_CORNERS ?= slow fast typical
 # Arguments: mode, corner, folder, slice parasitics, top parasitics
 flat_env = LEVEL=cse_top REVISION=$(REVISION) RUN_DIR=$(3) FLOW_THREADS=$(THREADS) SDC=constraints/cse_top.flat.$(1).sdc \
   MODE=$(1) CORNER=$(2) FLAT_DIR=$(3) FLAT_SLICE_NETLIST=$(call run_dir,cse_slice)/final.v FLAT_SLICE_SPEF=$(4) \
-  FLAT_TOP_NETLIST=$(call run_dir,cse_top)/final.v FLAT_TOP_SPEF=$(5)
+  FLAT_TOP_NETLIST=$(TOP_RUN_DIR)/final.v FLAT_TOP_SPEF=$(5)
 
 # Time one mode at one corner and keep its exit status
 # Arguments: mode, corner, folder, slice parasitics, top parasitics

@@ -7,14 +7,20 @@ HANDOFF_ABSTRACT = $(RUN_ROOT)/cse_slice-$(REVISION)/abstract
 HANDOFF_LEVELS := cse_slice cse_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
+# The released top is the ECO'd one, on the base layers of the spares' slices
+HANDOFF_TOP ?= cse_top-$(REVISION)-eco1
+
+# Arguments: level
+handoff_folder = $(if $(filter cse_top,$(1)),$(HANDOFF_TOP),$(1)-$(REVISION))
+HANDOFF_PAIRS = $(foreach level,$(HANDOFF_LEVELS),$(level):$(call handoff_folder,$(level)))
 
 # Arguments: root, level
-handoff_level_dir = $(1)/$(2)-$(REVISION)
+handoff_level_dir = $(1)/$(call handoff_folder,$(2))
 
 # Name the inputs of one build root
 # Arguments: root
 define handoff_inputs
-$(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.def final.gds final.v final.spef,$(1)/$(level)-$(REVISION)/$(file))) \
+$(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.def final.gds final.v final.spef,$(call handoff_level_dir,$(1),$(level))/$(file))) \
 $(foreach view,cse_slice.lef $(foreach corner,$(HANDOFF_CORNERS),cse_slice.$(corner).lib),$(1)/cse_slice-$(REVISION)/abstract/$(view)) \
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc))
 endef
@@ -22,10 +28,10 @@ endef
 # Each file must not be older than the one it was made from
 # Arguments: root
 define handoff_sources
-$(foreach level,$(HANDOFF_LEVELS),$(1)/$(level)-$(REVISION)/final.v:$(1)/$(level)-$(REVISION)/final.odb \
-  $(1)/$(level)-$(REVISION)/final.spef:$(1)/$(level)-$(REVISION)/final.odb \
-  $(1)/$(level)-$(REVISION)/final.gds:$(1)/$(level)-$(REVISION)/final.def) \
-$(1)/cse_top-$(REVISION)/final.gds:$(1)/cse_slice-$(REVISION)/final.gds \
+$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_dir,$(1),$(level))/final.v:$(call handoff_level_dir,$(1),$(level))/final.odb \
+  $(call handoff_level_dir,$(1),$(level))/final.spef:$(call handoff_level_dir,$(1),$(level))/final.odb \
+  $(call handoff_level_dir,$(1),$(level))/final.gds:$(call handoff_level_dir,$(1),$(level))/final.def) \
+$(call handoff_level_dir,$(1),cse_top)/final.gds:$(1)/cse_slice-$(REVISION)/final.gds \
 $(foreach view,cse_slice.lef $(foreach corner,$(HANDOFF_CORNERS),cse_slice.$(corner).lib),\
   $(1)/cse_slice-$(REVISION)/abstract/$(view):$(1)/cse_slice-$(REVISION)/final.odb)
 endef
@@ -79,9 +85,11 @@ export handoff_gds_program
 handoff_gds_check = $(PYTHON_EXE) -c "$$handoff_gds_program" $(1) $(2) $(3) $(4)
 
 # Run the view script on one level
+# The level may be a shell variable, so its folder is found in the shell.
 # Arguments: level, view, mode, corner, constraints, output folder, work folder, log
 define handoff_run
-LEVEL=$(1) REVISION=$(REVISION) RUN_DIR=$(call handoff_level_dir,$(RUN_ROOT),$(1)) FLOW_THREADS=$(THREADS) \
+LEVEL=$(1) REVISION=$(REVISION) FLOW_THREADS=$(THREADS) \
+  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in cse_top) echo $(HANDOFF_TOP);; *) echo $(1)-$(REVISION);; esac) \
   SLICE_ABSTRACT=$(HANDOFF_ABSTRACT) VIEW=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) HANDOFF_DIR=$(6) HANDOFF_WORK=$(7) \
   COMMIT=$$commit $(call pnr_run,scripts/write_views.tcl,$(8)) > /dev/null 2>&1
 endef
@@ -103,7 +111,7 @@ handoff:
 	@echo "handoff-$(REVISION): checking and copying the layouts"
 	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,-,cse_slice,0)
 	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),cse_top)/final.gds,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,cse_top,8)
-	@for level in $(HANDOFF_LEVELS); do cp $(RUN_ROOT)/$$level-$(REVISION)/final.gds $(files)/$$level.gds; done
+	@for pair in $(HANDOFF_PAIRS); do cp $(RUN_ROOT)/$${pair##*:}/final.gds $(files)/$${pair%%:*}.gds; done
 
 	@echo "handoff-$(REVISION): copying the slice's abstract and Liberty"
 	@cp $(HANDOFF_ABSTRACT)/cse_slice.lef $(files)/
@@ -121,9 +129,10 @@ handoff:
 	  [ "$$(echo "$$rules" | grep -c .)" -eq 1 ] || \
 	    { echo "handoff: flow/extract.tcl names no single rules file, so one SPEF can't stand for every corner"; exit 1; }; \
 	  echo "$${rules#-ext_model_file }" | sed 's#.*/##' > $(HANDOFF_WORK)/rules
-	@for level in $(HANDOFF_LEVELS); do \
-	  cp $(RUN_ROOT)/$$level-$(REVISION)/final.v $(files)/$$level.v; \
-	  for corner in $(HANDOFF_CORNERS); do cp $(RUN_ROOT)/$$level-$(REVISION)/final.spef $(files)/$$level.$$corner.spef; done; \
+	@for pair in $(HANDOFF_PAIRS); do \
+	  level=$${pair%%:*}; folder=$(RUN_ROOT)/$${pair##*:}; \
+	  cp $$folder/final.v $(files)/$$level.v; \
+	  for corner in $(HANDOFF_CORNERS); do cp $$folder/final.spef $(files)/$$level.$$corner.spef; done; \
 	done
 
 	@echo "handoff-$(REVISION): writing stand-alone constraints, one mode and corner a session"
@@ -162,27 +171,27 @@ handoff-bad: folder = $(HANDOFF_BAD_DIR)
 handoff-bad:
 	@rm -rf $(folder) && mkdir -p $(folder)/logs $(folder)/files
 	@echo "handoff-bad: a build root without the top's SPEF, which must fail"
-	@for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p $(folder)/missing/$$level-$(REVISION) $(folder)/stale/$$level-$(REVISION); \
-	  for file in $(RUN_ROOT)/$$level-$(REVISION)/final.* $(RUN_ROOT)/$$level-$(REVISION)/abstract; do \
+	@for pair in $(HANDOFF_PAIRS); do \
+	  name=$${pair##*:}; mkdir -p $(folder)/missing/$$name $(folder)/stale/$$name; \
+	  for file in $(RUN_ROOT)/$$name/final.* $(RUN_ROOT)/$$name/abstract; do \
 	    [ -e $$file ] || continue; \
-	    ln -s $$(readlink -f $$file) $(folder)/missing/$$level-$(REVISION)/; \
-	    ln -s $$(readlink -f $$file) $(folder)/stale/$$level-$(REVISION)/; done; done
-	@rm $(folder)/missing/cse_top-$(REVISION)/final.spef
+	    ln -s $$(readlink -f $$file) $(folder)/missing/$$name/; \
+	    ln -s $$(readlink -f $$file) $(folder)/stale/$$name/; done; done
+	@rm $(folder)/missing/$(HANDOFF_TOP)/final.spef
 	@if ($(call handoff_check_inputs,$(folder)/missing)) > $(folder)/missing.txt; then \
 	  cat $(folder)/missing.txt; echo "handoff-bad: the input check passed without the SPEF"; exit 1; fi
 	@cat $(folder)/missing.txt
-	@[ "$$(cat $(folder)/missing.txt)" = "handoff: $(folder)/missing/cse_top-$(REVISION)/final.spef is missing" ] || \
+	@[ "$$(cat $(folder)/missing.txt)" = "handoff: $(folder)/missing/$(HANDOFF_TOP)/final.spef is missing" ] || \
 	  { echo "handoff-bad: the input check failed, but not on the SPEF alone"; exit 1; }
 
 	@echo "handoff-bad: a build root with a SPEF older than its layout, which must fail"
-	@rm $(folder)/stale/cse_top-$(REVISION)/final.spef
-	@cp $(RUN_ROOT)/cse_top-$(REVISION)/final.spef $(folder)/stale/cse_top-$(REVISION)/final.spef
-	@touch -d '2000-01-01' $(folder)/stale/cse_top-$(REVISION)/final.spef
+	@rm $(folder)/stale/$(HANDOFF_TOP)/final.spef
+	@cp $(RUN_ROOT)/$(HANDOFF_TOP)/final.spef $(folder)/stale/$(HANDOFF_TOP)/final.spef
+	@touch -d '2000-01-01' $(folder)/stale/$(HANDOFF_TOP)/final.spef
 	@if ($(call handoff_check_inputs,$(folder)/stale)) > $(folder)/stale.txt; then \
 	  cat $(folder)/stale.txt; echo "handoff-bad: the input check passed an old SPEF"; exit 1; fi
 	@cat $(folder)/stale.txt
-	@grep -q 'stale/cse_top-$(REVISION)/final.spef is older than' $(folder)/stale.txt && [ $$(wc -l < $(folder)/stale.txt) -eq 1 ] || \
+	@grep -q 'stale/$(HANDOFF_TOP)/final.spef is older than' $(folder)/stale.txt && [ $$(wc -l < $(folder)/stale.txt) -eq 1 ] || \
 	  { echo "handoff-bad: the input check failed, but not on the SPEF alone"; exit 1; }
 
 	@echo "handoff-bad: the slice's GDS as the top's, which must fail"

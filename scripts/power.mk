@@ -5,8 +5,8 @@
 POWER_DIR = $(CHECK_DIR)/power
 POWER_SLICE_NETLIST = $(call run_dir,cse_slice)/final.v
 POWER_SLICE_SPEF = $(call run_dir,cse_slice)/final.spef
-POWER_TOP_NETLIST = $(call run_dir,cse_top)/final.v
-POWER_TOP_SPEF = $(call run_dir,cse_top)/final.spef
+POWER_TOP_NETLIST = $(TOP_RUN_DIR)/final.v
+POWER_TOP_SPEF = $(TOP_RUN_DIR)/final.spef
 
 .PHONY: idle-power idle-power-bad
 

@@ -5,14 +5,15 @@ design = "designs/cse_top-$revision-eco1.json"
 
 [vars]
 revision = "base"
+build = "build"
 
 [files]
-synth = "build/cse_top-$revision-eco1/synth/synth.v"
-def = "build/cse_top-$revision-eco1/final.def"
-gds = "build/cse_top-$revision-eco1/final.gds"
+synth = "$build/cse_top-$revision-eco1/synth/synth.v"
+def = "$build/cse_top-$revision-eco1/final.def"
+gds = "$build/cse_top-$revision-eco1/final.gds"
 
 [frozen]
-start = "build/cse_top-$revision-eco1/frozen.start.odb"
+start = "$build/cse_top-$revision-eco1/frozen.start.odb"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9"]
 reason = "the READ_STATUS busy fix is wired from spare cells in metal only, and the rerouting left these layers unchanged"
