@@ -5,6 +5,7 @@ export REVISION
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 
 # Reach the netlists that synthesis writes under the names the flow uses
 $(call run_dir,cse_slice)/synth/synth.v: $(SLICE_DIR)/synth/synth.v

@@ -15,5 +15,5 @@ gds = "$build/cse_top-$revision-eco1/final.gds"
 [frozen]
 start = "$build/cse_top-$revision-eco1/frozen.start.odb"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the READ_STATUS busy fix is wired from spare cells in metal only, and the rerouting left these layers unchanged"
