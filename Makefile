@@ -89,7 +89,7 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	$(MAKE) slice-extract top-extract || exit 1; \
 	$(MAKE) -k checks check-spares check-spares-bad slice-utilization recover-bad CHECK_STAGE=final || \
 	  failed="$$failed checks-$(REVISION)"; \
-	$(MAKE) -k checks flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers compare-pins-eco \
+	$(MAKE) -k checks check-spares-top flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers compare-pins-eco \
 	  CHECK_STAGE=final CHECK_TOP=$(ECO_TOP) || failed="$$failed checks-$(REVISION)-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(REVISION) passed at both levels and on the ECO'd top with the project's checks"

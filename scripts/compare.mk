@@ -64,8 +64,8 @@ compare-pins-bad:
 	$(call compare_bad,missing,$(COMPARE_BAD_DIR)/missing.def,^FAIL read missing: .*missing.def is missing)
 
 # Compare the ECO'd top with its base layers and with release 1.0
-# Release 1.0 is built from its own commit in RELEASE_DIR, through the slice's layout and the top's floorplan, which
-# fixes the top's outline and pins. Its flow runs in RELEASE_DIR/src with the build folder as its parent, named
+# Release 1.0 is built from its own commit in RELEASE_DIR, through the slice's layout and the top's power grid, which
+# fixes the top's outline, signal pins and supply pins. Its flow runs in RELEASE_DIR/src with the build folder as its parent, named
 # relative there and absolute for synthesis, as in a checkout. Each comparison must pass on both PASS lines.
 RELEASE_COMMIT ?= 5141db6
 RELEASE_DIR ?= $(RUN_ROOT)/release-1.0
@@ -80,9 +80,9 @@ $(RELEASE_DIR)/src/Makefile:
 	@echo "compare-pins-eco: release 1.0 (commit $(RELEASE_COMMIT)) unpacked in $(@D)"
 
 release-floorplans: $(RELEASE_DIR)/src/Makefile
-	@echo "compare-pins-eco: building release 1.0 of $(REVISION) to the top's floorplan"
+	@echo "compare-pins-eco: building release 1.0 of $(REVISION) to the top's power grid"
 	@$(MAKE) -C $(RELEASE_DIR)/src REVISION=$(REVISION) RUN_ROOT=.. BUILD=$(RELEASE_RUN) \
-	  synth-slice slice-abstract synth-top ../cse_top-$(REVISION)/floorplan.odb \
+	  synth-slice slice-abstract synth-top ../cse_top-$(REVISION)/grid.odb \
 	  > $(RELEASE_RUN)/build-$(REVISION).log 2>&1 || \
 	  { tail -n 20 $(RELEASE_RUN)/build-$(REVISION).log; echo "compare-pins-eco: the release 1.0 build failed"; exit 1; }
 
@@ -101,5 +101,5 @@ compare-pins-eco: release-floorplans
 	@mkdir -p $(COMPARE_DIR)
 	@failed=0; \
 	$(call compare_pair,$(REVISION)-eco1-base-layers,eco1,base-layers,$(ECO_TOP_DEF),$(RUN_ROOT)/cse_top-$(REVISION)/final.def); \
-	$(call compare_pair,$(REVISION)-eco1-release-1.0,eco1,release-1.0,$(ECO_TOP_DEF),$(RELEASE_DIR)/cse_top-$(REVISION)/floorplan.def); \
+	$(call compare_pair,$(REVISION)-eco1-release-1.0,eco1,release-1.0,$(ECO_TOP_DEF),$(RELEASE_DIR)/cse_top-$(REVISION)/grid.def); \
 	[ $$failed -eq 0 ]

@@ -179,9 +179,20 @@ with_output_to_variable text {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
   stop parasitics "report_parasitic_annotation gave no count"
 }
-result [expr {$bare <= $parasitic_miss_max * [llength $cells]}] parasitics \
-  [format "%d drivers without parasitics among %d cells (at most %.0f%%)" $bare [llength $cells] \
-    [expr {100 * $parasitic_miss_max}]]
+
+# Count the open outputs of unused spare cells apart
+# An unused spare's output has no net, so it has no parasitics either. A spare whose output an ECO connected has a
+# net and is counted with the design.
+set open_spares 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical spare_*] -filter "direction == output"] {
+  if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+    incr open_spares
+  }
+}
+set bare [expr {$bare - $open_spares}]
+result [expr {$bare >= 0 && $bare <= $parasitic_miss_max * [llength $cells]}] parasitics \
+  [format "%d drivers without parasitics among %d cells (at most %.0f%%), %d open outputs of unused spares left out" \
+    $bare [llength $cells] [expr {100 * $parasitic_miss_max}] $open_spares]
 
 # List the pins whose activity the dump must give
 set leaf_pins [get_pins -of_objects $cells]
