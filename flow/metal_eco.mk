@@ -19,8 +19,13 @@ echo "cse_top-$(REVISION)-eco1 $(1): done in $$seconds s"
 endef
 
 # Start from the base-layer top's final layout, fill included
-# The copy is made only where the contents differ, so that an unchanged layout redoes nothing after it.
+# The DEF copy is the sign-off's start, because its database reader is older than the flow's. The copies are made
+# only where the contents differ, so that an unchanged layout redoes nothing after them.
 $(ECO1_DIR)/frozen.start.odb: $(call run_dir,cse_top)/final.odb
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(ECO1_DIR)/frozen.start.def: $(call run_dir,cse_top)/final.def
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
@@ -59,7 +64,7 @@ $(ECO1_DIR)/reports/eco1_timing.txt: $(ECO1_DIR)/frozen.start.odb $(ECO1_DIR)/fi
 # Name the targets
 .PHONY: top-eco1 top-eco1-bad
 top-eco1: $(ECO1_DIR)/final.v $(ECO1_DIR)/final.gds $(ECO1_DIR)/reports/eco1_timing.txt \
-    $(ECO1_DIR)/reports/scan_chains.txt
+    $(ECO1_DIR)/frozen.start.def $(ECO1_DIR)/reports/scan_chains.txt
 	@grep '^summary:' $(ECO1_DIR)/reports/eco1_nets.txt $(ECO1_DIR)/reports/eco1_layers.txt \
 	  $(ECO1_DIR)/reports/eco1_timing.txt
 

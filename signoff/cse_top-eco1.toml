@@ -13,7 +13,7 @@ def = "$build/cse_top-$revision-eco1/final.def"
 gds = "$build/cse_top-$revision-eco1/final.gds"
 
 [frozen]
-start = "$build/cse_top-$revision-eco1/frozen.start.odb"
+start = "$build/cse_top-$revision-eco1/frozen.start.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the READ_STATUS busy fix is wired from spare cells in metal only, and the rerouting left these layers unchanged"
