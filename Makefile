@@ -61,6 +61,10 @@ SIGNOFF_RECORD ?=
 SIGNOFF_CORES ?= 7
 ECO_TOP = cse_top-$(REVISION)-eco1
 
+# SIGNOFF_RELEASE=--release judges the released configurations, the slices and the ECO'd tops, with the release
+# bars. The base-layer tops keep the known fault on the pending list, so they are judged with the normal bars.
+SIGNOFF_RELEASE ?=
+
 # A recording run takes the revisions one after the other. Both runs rewrite runs/signoff.csv when they end, and side
 # by side the second dropped the first one's rows.
 ifneq ($(SIGNOFF_RECORD),)
@@ -75,22 +79,26 @@ signoff-base signoff-varlen:
 	$(MAKE) -j1 signoff-revision REVISION=$(@:signoff-%=%)
 
 # A failed sign-off or check does not stop the steps after it, so that every figure is measured, and the target
-# fails at its end. The base-layer top's sign-off is open on the rows of signoff/pending, and exits 0 then.
+# fails at its end. The base-layer top's sign-off is open on the rows of signoff/pending, and exits 0 then. The
+# project's checks run beside the two top sign-offs, with their output kept in CHECKS_LOG and shown at the end.
+CHECKS_LOG = build/checks-$(REVISION).log
+
 signoff-revision: synth-slice slice-gds slice-abstract
 	@failed=""; \
-	$(SIGNOFF) run signoff/cse_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
-	  failed="$$failed cse_slice-$(REVISION)"; \
-	$(MAKE) synth-top top-gds || exit 1; \
+	$(SIGNOFF) run signoff/cse_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF_RELEASE) || failed="$$failed cse_slice-$(REVISION)"; \
+	$(MAKE) synth-top top-gds synth-top-eco1 top-eco1 top-eco1-bad slice-extract top-extract || exit 1; \
+	{ status=0; \
+	  $(MAKE) -k checks check-spares check-spares-bad slice-utilization recover-bad CHECK_STAGE=final || status=1; \
+	  $(MAKE) -k checks check-spares-top flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers \
+	    compare-pins-eco CHECK_STAGE=final CHECK_TOP=$(ECO_TOP) || status=1; \
+	  exit $$status; } > $(CHECKS_LOG) 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
 	  failed="$$failed cse_top-$(REVISION)"; \
-	$(MAKE) synth-top-eco1 top-eco1 top-eco1-bad || exit 1; \
-	$(SIGNOFF) run signoff/cse_top-eco1.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
-	  failed="$$failed $(ECO_TOP)"; \
-	$(MAKE) slice-extract top-extract || exit 1; \
-	$(MAKE) -k checks check-spares check-spares-bad slice-utilization recover-bad CHECK_STAGE=final || \
-	  failed="$$failed checks-$(REVISION)"; \
-	$(MAKE) -k checks check-spares-top flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers compare-pins-eco \
-	  CHECK_STAGE=final CHECK_TOP=$(ECO_TOP) || failed="$$failed checks-$(REVISION)-eco1"; \
+	$(SIGNOFF) run signoff/cse_top-eco1.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF_RELEASE) || failed="$$failed $(ECO_TOP)"; \
+	wait $$checks || failed="$$failed checks-$(REVISION)"; \
+	cat $(CHECKS_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(REVISION) passed at both levels and on the ECO'd top with the project's checks"
 
