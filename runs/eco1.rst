@@ -64,3 +64,52 @@ READ_CLASS and READ_THRESHOLD   Slice reads issued at decode, loaded as they    
 data                            arrive                                           write can reach the entry in between
 Done status                     ``snap_number`` when loaded                      Built when offered
 =============================== ================================================ ===========================================
+
+The patch
+---------
+
+``flow/cse_top.eco1.tcl`` names the signals by register and port, and ``flow/metal_eco.tcl`` finds their nets in the
+base-layer database by query. In both revisions the QN net of ``u_cfg_tx.job_word_q[17]`` has three loads: two inputs
+of one OA332 gate, which builds bit 17 of the load word, and the scan input of the next flop on the chain, which stays.
+``done_accepted`` exists inverted as the output of one OR3 whose inputs the stage traces back to QN of
+``cfg_out_valid``, QN of ``out_done_q`` and the inverted ``cfg_out_ready``. The nearest cluster with a free NOR2 and
+NAND2 is 7.2 um from the patched logic.
+
+================================== ============================================================================
+Change                             Connections
+================================== ============================================================================
+``spare_2_1_nor`` (NOR2x1)         A cut from the tie ``spare_2_1_low`` and joined to QN of ``job_word_q[17]``;
+                                   B cut from the tie and joined to QN of ``busy_q``; Y drives the new net
+                                   ``eco1_status_busy`` (``job_word_q[17] && busy_q``)
+``spare_2_1_nand`` (NAND2x1)       A cut from the tie and joined to ``eco1_status_busy``; B cut from the tie and
+                                   joined to the inverted ``done_accepted``; Y drives the new net
+                                   ``eco1_status_busy_n``
+OA332 of bit 17, inputs B2 and B3  Cut from QN of ``job_word_q[17]`` and joined to ``eco1_status_busy_n``, the
+                                   same polarity as before
+``spare_2_1`` tie cell             Keeps its other loads and stays in place
+================================== ============================================================================
+
+No instance is added, removed, moved or resized, and the stage fails if one is (``make top-eco1-bad`` shows it
+failing on a moved, a resized, a removed and an added cell and on a patched pin left on its old net). The nets that
+lose a pin (QN of ``job_word_q[17]`` and the tie) lose their wires and are routed again, and the nets that only gain a
+pin keep their wires and get a branch. The patch nets are routed on M2 to M4 only. Without that limit the router took
+M5 and V4 for one net of ``varlen``.
+
+Rerouted nets and layers
+------------------------
+
+The stage compares the shapes of every net, special nets and fill included, with ``frozen.start.odb`` layer by layer.
+In both revisions exactly the six ECO nets changed, and no neighbour or clock wire moved.
+
+======================== ===================== ==================================================
+Net                      Role                  Layers changed
+======================== ===================== ==================================================
+QN of job_word_q[17]     loads moved, read     M1, M2, M3, V1, V2
+QN of busy_q             read                  M1, M2, M3, V1, V2
+inverted done_accepted   read                  M1, M2, M3, V1, V2
+``eco1_status_busy``     new                   M1, M2, V1
+``eco1_status_busy_n``   new                   M1 to M4, V1 to V3
+``spare_2_1_low``        tie, loads cut        M1 to M4, V1 to V3
+======================== ===================== ==================================================
+
+V0, V4, M5 and everything above are unchanged, and the frozen check of ``cse_top-REV-eco1`` keeps them.
