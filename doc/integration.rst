@@ -16,6 +16,10 @@ missing or older than the file it was made from. ``manifest.txt`` names the comm
 ``-dirty`` when the checkout had changes) and gives the sha256 of every file, so you can check a delivery with
 ``grep -v '^#' manifest.txt | sha256sum --check``.
 
+The top's views come from the ECO'd top (``build/cse_top-REV-eco1``), the released top of release 1.1, on the base
+layers of the spares' slices. ``HANDOFF_TOP=cse_top-base`` delivers the base-layer top instead, which keeps the
+READ_STATUS fault of release 1.0. Both carry the same outline, pins and base layers.
+
 =========================================== ==============================================================================
 File                                        Contents
 =========================================== ==============================================================================

@@ -85,3 +85,13 @@ top-eco1-bad: $(ECO1_DIR)/frozen.start.odb tests/cases/metal_eco_bad.tcl
 	    { echo "top-eco1-bad: the net list missed the clock net"; exit 1; }; \
 	  test ! -f $$folder/final.odb || { echo "top-eco1-bad: the stage wrote a final layout"; exit 1; }; \
 	  echo "top-eco1-bad: the stage failed as it must"
+
+# Draw the ECO'd top
+runs/cse_top-$(REVISION)-eco1.final.png: $(ECO1_DIR)/final.def flow/picture.tcl flow/cse_top.cfg.tcl
+	@echo "cse_top-$(REVISION)-eco1: drawing $@"
+	@$(call stage_env,cse_top) RUN_DIR=$(ECO1_DIR) PICTURE=$@ PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(ECO1_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(ECO1_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: top-eco1-picture
+top-eco1-picture: runs/cse_top-$(REVISION)-eco1.final.png

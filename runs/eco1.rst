@@ -113,3 +113,52 @@ inverted done_accepted   read                  M1, M2, M3, V1, V2
 ======================== ===================== ==================================================
 
 V0, V4, M5 and everything above are unchanged, and the frozen check of ``cse_top-REV-eco1`` keeps them.
+
+Timing at every corner
+----------------------
+
+The stage times ``frozen.start.odb`` and its result at every corner on extracted wires, with the slices' views
+(``reports/eco1_timing.txt``). Worst slack in ps, total negative slack 0 everywhere:
+
+============ ====================== ====================== ====================== ======================
+Corner       ``base`` setup         ``base`` hold          ``varlen`` setup       ``varlen`` hold
+============ ====================== ====================== ====================== ======================
+SS           63.1, unchanged        21.1, unchanged        25.1, unchanged        12.7, unchanged
+TT           162.2, unchanged       13.7, unchanged        138.5, unchanged       14.6, unchanged
+FF           209.7, unchanged       8.6 to 8.5             197.8, unchanged       8.1, unchanged
+============ ====================== ====================== ====================== ======================
+
+The worst path through the patch ends at ``u_cfg_tx.cfg_out_data[17]``, with 130.4 ps (``base``) and 53.6 ps
+(``varlen``) of setup slack at SS and 32.9 and 48.1 ps of hold slack at FF. The 0.1 ps of hold lost in ``base`` is on
+a scan path near the patch, ``u_cfg_tx.read_first_q[31]``, which does not pass through it. These are the flow's
+figures. The sign-off's are below.
+
+Sign-off of the ECO'd tops
+--------------------------
+
+Both ECO'd tops were signed off in the development build by recording runs (runs/signoff.csv). ``frozen`` compares
+``final.def`` with ``frozen.start.def``, the base-layer top's final DEF; the flow's newer database format is not read
+by the sign-off's tools, so the stage keeps a DEF copy beside ``frozen.start.odb``.
+
+=============================== ========================= =========================
+Figure                          ``cse_top-base-eco1``     ``cse_top-varlen-eco1``
+=============================== ========================= =========================
+Verdict                         PASS (see below)          SIGNOFF PASS
+cells added / removed           0 / 0                     0 / 0
+cells resized / moved           0 / 0                     0 / 0
+nets rerouted                   6, the stage's ECO nets   6, the stage's ECO nets
+Layers kept by ``frozen``       V0, V4 to V9, M5 to M9,   V0, V4 to V9, M5 to M9,
+                                Pad                       Pad
+Setup at SS / hold at FF        +48.0 / +8.07 ps          +19.6 / +7.62 ps
+equiv, rtl                      PASS (fixed RTL)          PASS (fixed RTL)
+Gate-level bench (gatesim)      PASS, ``config`` too      PASS, ``config`` too
+Coverage, lines / branches      100% / 99.7%              100% / 99.8%
+Mutants, all / control          29/30, 19/20              29/30, 17/20
+=============================== ========================= =========================
+
+The first recording run of ``cse_top-base-eco1`` started while the slice's own run was still in progress, so its
+levels check found no passing slice run and its power and IR drop left out the slices; only ``levels`` failed. A
+second run was killed by the kernel for lack of memory, with four top runs and the CI test on the machine at once.
+The third run's verdict is in the README. The base-layer tops are open only on the four rows of signoff/pending:
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the ``config`` run, as the known fault must, and every
+other check passes.

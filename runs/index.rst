@@ -105,6 +105,22 @@ cse_top-base, release 1.0,        sign-off     +27.5      0         +7.5      no
 cse_top-varlen, release 1.0,      sign-off     +34.4      0         +5.9      none       0            4,979     `release-1.0.rst`_
 5141db6: PASS, and PASS under
 --release
+cse_slice-base, spare field,      sign-off     +28.3      0         +10.6     none       0            4,139     `spare-cells.rst`_
+development build: PASS
+cse_slice-varlen, spare field,    sign-off     +22.8      0         +8.5      none       0            4,362     `spare-cells.rst`_
+development build: PASS
+cse_top-base, base layers with    sign-off     +48.0      0         +8.1      none       0            5,269     `spare-cells.rst`_
+the field: OPEN on the known
+fault
+cse_top-varlen, base layers with  sign-off     +19.6      0         +7.6      none       0            5,181     `spare-cells.rst`_
+the field: OPEN on the known
+fault
+cse_top-base-eco1, first          sign-off     +48.0      0         +8.1      none       0            5,269     `eco1.rst`_
+recording run (levels failed:
+slice run in progress)
+cse_top-varlen-eco1, metal-only   sign-off     +19.6      0         +7.6      none       0            5,181     `eco1.rst`_
+ECO: PASS, frozen with 0 cells
+changed and 6 nets rerouted
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -120,5 +136,7 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _idle-power.rst: idle-power.rst
 .. _recovery.rst: recovery.rst
 .. _release-1.0.rst: release-1.0.rst
+.. _spare-cells.rst: spare-cells.rst
+.. _eco1.rst: eco1.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.
