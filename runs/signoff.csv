@@ -6,18 +6,18 @@ cse_slice-base,bench_idle_start_ns,3221
 cse_slice-base,bench_scan_update_accept_pct,75
 cse_slice-base,bench_snapshot_cycles,1031
 cse_slice-base,bench_update_accept_pct,100
-cse_slice-base,cell_area_um2,4108.37
+cse_slice-base,cell_area_um2,4139.32
 cse_slice-base,core_area_um2,10067.2
 cse_slice-base,die_area_um2,13799.8
 cse_slice-base,excepted_endpoints,8
 cse_slice-base,exceptions,4
-cse_slice-base,hold_slack_ns,0.010497
+cse_slice-base,hold_slack_ns,0.01057
 cse_slice-base,period_ns,0.88889
-cse_slice-base,power_mw,62.1214
-cse_slice-base,setup_slack_ns,0.030303
+cse_slice-base,power_mw,62.0856
+cse_slice-base,setup_slack_ns,0.028335
 cse_slice-base,synth_cells,21252
 cse_slice-base,timed_endpoints,25300
-cse_slice-base,wire_length_um,220740
+cse_slice-base,wire_length_um,218508
 cse_slice-varlen,bench_full_load_end_ns,3168
 cse_slice-varlen,bench_full_load_start_ns,245
 cse_slice-varlen,bench_idle_end_ns,6219
@@ -25,18 +25,18 @@ cse_slice-varlen,bench_idle_start_ns,3219
 cse_slice-varlen,bench_scan_update_accept_pct,75
 cse_slice-varlen,bench_snapshot_cycles,1031
 cse_slice-varlen,bench_update_accept_pct,100
-cse_slice-varlen,cell_area_um2,4296.99
+cse_slice-varlen,cell_area_um2,4362.28
 cse_slice-varlen,core_area_um2,10067.2
 cse_slice-varlen,die_area_um2,13799.8
 cse_slice-varlen,excepted_endpoints,8
 cse_slice-varlen,exceptions,4
-cse_slice-varlen,hold_slack_ns,0.009392
+cse_slice-varlen,hold_slack_ns,0.008461
 cse_slice-varlen,period_ns,0.88889
-cse_slice-varlen,power_mw,62.2373
-cse_slice-varlen,setup_slack_ns,0.023567
+cse_slice-varlen,power_mw,62.5033
+cse_slice-varlen,setup_slack_ns,0.022806
 cse_slice-varlen,synth_cells,22644
 cse_slice-varlen,timed_endpoints,26148
-cse_slice-varlen,wire_length_um,225773
+cse_slice-varlen,wire_length_um,235062
 cse_top-base,bench_full_load_end_ns,3329
 cse_top-base,bench_full_load_start_ns,256
 cse_top-base,bench_idle_end_ns,6380
@@ -44,19 +44,39 @@ cse_top-base,bench_idle_start_ns,3380
 cse_top-base,bench_scan_update_accept_pct,75
 cse_top-base,bench_snapshot_cycles,1037
 cse_top-base,bench_update_accept_pct,100
-cse_top-base,cell_area_um2,4898.09
+cse_top-base,cell_area_um2,5268.93
 cse_top-base,core_area_um2,144167
 cse_top-base,die_area_um2,144170
 cse_top-base,excepted_endpoints,660
 cse_top-base,exceptions,24
-cse_top-base,hold_slack_ns,0.007464
+cse_top-base,hold_slack_ns,0.008109
 cse_top-base,max_delays_ns,1.888
 cse_top-base,period_ns,0.88889
-cse_top-base,power_mw,500.307
-cse_top-base,setup_slack_ns,0.027486
+cse_top-base,power_mw,500.099
+cse_top-base,setup_slack_ns,0.048043
 cse_top-base,synth_cells,16801
 cse_top-base,timed_endpoints,32582
-cse_top-base,wire_length_um,285615
+cse_top-base,wire_length_um,295841
+cse_top-base-eco1,bench_full_load_end_ns,3329
+cse_top-base-eco1,bench_full_load_start_ns,256
+cse_top-base-eco1,bench_idle_end_ns,6380
+cse_top-base-eco1,bench_idle_start_ns,3380
+cse_top-base-eco1,bench_scan_update_accept_pct,75
+cse_top-base-eco1,bench_snapshot_cycles,1037
+cse_top-base-eco1,bench_update_accept_pct,100
+cse_top-base-eco1,cell_area_um2,5268.93
+cse_top-base-eco1,core_area_um2,144167
+cse_top-base-eco1,die_area_um2,144170
+cse_top-base-eco1,excepted_endpoints,660
+cse_top-base-eco1,exceptions,24
+cse_top-base-eco1,hold_slack_ns,0.00807
+cse_top-base-eco1,max_delays_ns,1.888
+cse_top-base-eco1,period_ns,0.88889
+cse_top-base-eco1,power_mw,500.099
+cse_top-base-eco1,setup_slack_ns,0.048043
+cse_top-base-eco1,synth_cells,16802
+cse_top-base-eco1,timed_endpoints,32582
+cse_top-base-eco1,wire_length_um,295865
 cse_top-varlen,bench_full_load_end_ns,3238
 cse_top-varlen,bench_full_load_start_ns,256
 cse_top-varlen,bench_idle_end_ns,6289
@@ -64,16 +84,36 @@ cse_top-varlen,bench_idle_start_ns,3289
 cse_top-varlen,bench_scan_update_accept_pct,75
 cse_top-varlen,bench_snapshot_cycles,1037
 cse_top-varlen,bench_update_accept_pct,100
-cse_top-varlen,cell_area_um2,4978.91
+cse_top-varlen,cell_area_um2,5181.45
 cse_top-varlen,core_area_um2,144167
 cse_top-varlen,die_area_um2,144170
 cse_top-varlen,excepted_endpoints,660
 cse_top-varlen,exceptions,24
-cse_top-varlen,hold_slack_ns,0.005939
+cse_top-varlen,hold_slack_ns,0.00762
 cse_top-varlen,max_delays_ns,1.888
 cse_top-varlen,period_ns,0.88889
-cse_top-varlen,power_mw,500.692
-cse_top-varlen,setup_slack_ns,0.034375
+cse_top-varlen,power_mw,502.65
+cse_top-varlen,setup_slack_ns,0.019586
 cse_top-varlen,synth_cells,16801
 cse_top-varlen,timed_endpoints,32582
-cse_top-varlen,wire_length_um,287007
+cse_top-varlen,wire_length_um,293231
+cse_top-varlen-eco1,bench_full_load_end_ns,3238
+cse_top-varlen-eco1,bench_full_load_start_ns,256
+cse_top-varlen-eco1,bench_idle_end_ns,6289
+cse_top-varlen-eco1,bench_idle_start_ns,3289
+cse_top-varlen-eco1,bench_scan_update_accept_pct,75
+cse_top-varlen-eco1,bench_snapshot_cycles,1037
+cse_top-varlen-eco1,bench_update_accept_pct,100
+cse_top-varlen-eco1,cell_area_um2,5181.45
+cse_top-varlen-eco1,core_area_um2,144167
+cse_top-varlen-eco1,die_area_um2,144170
+cse_top-varlen-eco1,excepted_endpoints,660
+cse_top-varlen-eco1,exceptions,24
+cse_top-varlen-eco1,hold_slack_ns,0.00762
+cse_top-varlen-eco1,max_delays_ns,1.888
+cse_top-varlen-eco1,period_ns,0.88889
+cse_top-varlen-eco1,power_mw,502.65
+cse_top-varlen-eco1,setup_slack_ns,0.019586
+cse_top-varlen-eco1,synth_cells,16802
+cse_top-varlen-eco1,timed_endpoints,32582
+cse_top-varlen-eco1,wire_length_um,293259
