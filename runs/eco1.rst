@@ -143,7 +143,8 @@ by the sign-off's tools, so the stage keeps a DEF copy beside ``frozen.start.odb
 =============================== ========================= =========================
 Figure                          ``cse_top-base-eco1``     ``cse_top-varlen-eco1``
 =============================== ========================= =========================
-Verdict                         PASS (see below)          SIGNOFF PASS
+Verdict                         SIGNOFF PASS (third run)  SIGNOFF PASS, and PASS
+                                                          under ``--release``
 cells added / removed           0 / 0                     0 / 0
 cells resized / moved           0 / 0                     0 / 0
 nets rerouted                   6, the stage's ECO nets   6, the stage's ECO nets
@@ -159,6 +160,6 @@ Mutants, all / control          29/30, 19/20              29/30, 17/20
 The first recording run of ``cse_top-base-eco1`` started while the slice's own run was still in progress, so its
 levels check found no passing slice run and its power and IR drop left out the slices; only ``levels`` failed. A
 second run was killed by the kernel for lack of memory, with four top runs and the CI test on the machine at once.
-The third run's verdict is in the README. The base-layer tops are open only on the four rows of signoff/pending:
+The third run gave SIGNOFF PASS. The base-layer tops are open only on the four rows of signoff/pending:
 ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the ``config`` run, as the known fault must, and every
 other check passes.
