@@ -160,6 +160,7 @@ Mutants, all / control          29/30, 19/20              29/30, 17/20
 The first recording run of ``cse_top-base-eco1`` started while the slice's own run was still in progress, so its
 levels check found no passing slice run and its power and IR drop left out the slices; only ``levels`` failed. A
 second run was killed by the kernel for lack of memory, with four top runs and the CI test on the machine at once.
-The third run gave SIGNOFF PASS. The base-layer tops are open only on the four rows of signoff/pending:
+The third run gave SIGNOFF PASS. The release build of 3e067c9 (runs/release-1.1.rst) gave SIGNOFF PASS under
+``--release`` for both ECO'd tops, with the same figures. The base-layer tops are open only on the four rows of signoff/pending:
 ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the ``config`` run, as the known fault must, and every
 other check passes.

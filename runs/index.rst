@@ -118,9 +118,31 @@ fault
 cse_top-base-eco1, first          sign-off     +48.0      0         +8.1      none       0            5,269     `eco1.rst`_
 recording run (levels failed:
 slice run in progress)
+cse_top-base-eco1, second         sign-off     \-         \-        \-        \-         \-           \-        `eco1.rst`_
+recording run: killed for lack
+of memory
+cse_top-base-eco1, third          sign-off     +48.0      0         +8.1      none       0            5,269     `eco1.rst`_
+recording run: PASS, frozen
+with 0 cells changed and 6 nets
+rerouted
 cse_top-varlen-eco1, metal-only   sign-off     +19.6      0         +7.6      none       0            5,181     `eco1.rst`_
 ECO: PASS, frozen with 0 cells
 changed and 6 nets rerouted
+cse_slice-base, release 1.1,      sign-off     +28.3      0         +10.6     none       0            4,139     `release-1.1.rst`_
+3e067c9: PASS under --release
+cse_slice-varlen, release 1.1,    sign-off     +22.8      0         +8.5      none       0            4,362     `release-1.1.rst`_
+3e067c9: PASS under --release
+cse_top-base, release 1.1         sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
+base layers, 3e067c9: OPEN on
+the known fault
+cse_top-varlen, release 1.1       sign-off     +19.6      0         +7.6      none       0            5,181     `release-1.1.rst`_
+base layers, 3e067c9: OPEN on
+the known fault
+cse_top-base-eco1, release 1.1,   sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
+3e067c9: PASS under --release
+cse_top-varlen-eco1, release      sign-off     +19.6      0         +7.6      none       0            5,181     `release-1.1.rst`_
+1.1, 3e067c9: PASS under
+--release
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -138,5 +160,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _release-1.0.rst: release-1.0.rst
 .. _spare-cells.rst: spare-cells.rst
 .. _eco1.rst: eco1.rst
+.. _release-1.1.rst: release-1.1.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.

@@ -65,7 +65,7 @@ Each level beside release 1.0
 -----------------------------
 
 Figures of release 1.1 come from the recording sign-off runs and the project's checks of the development build
-(runs/signoff.csv); release 1.0's from its release build (runs/release-1.0.rst). The ECO'd tops have the same figures
+(runs/signoff.csv), which the release build of 3e067c9 reproduced exactly (runs/release-1.1.rst); release 1.0's from its release build (runs/release-1.0.rst). The ECO'd tops have the same figures
 as their base layers, to the tenth of a picosecond, except the hold slack of ``cse_top-base-eco1`` (+8.07 against
 +8.11 ps).
 
