@@ -88,6 +88,9 @@ set cts_clock_port clk
 set cts_tree_buffers {}
 set cts_gate_cluster 1
 set cts_gate_chains_below 1
+set cts_gate_chains_shared 0
+set cts_gate_share_tolerance 5
+set cts_chain_max_slew 70
 set cts_trunk_resize 1
 set cts_trunk_spread 15
 set cts_trunk_latency 30

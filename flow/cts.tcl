@@ -286,10 +286,11 @@ foreach name $cts_root_gates {
 # alone. Those buffers switch in every cycle although the gate is off. Each such chain is moved behind its gate, next
 # to it, so that it switches only while the gate is on. The gate then hangs on the chain's parent net, and the last
 # buffer of the chain is sized for the least change in the branch's mean arrival. A move that leaves a pin of the
-# parent net over the slew limit is taken back.
+# parent net over cts_chain_max_slew is taken back.
 set chains_moved 0
 set chain_buffers_moved 0
 set chains_kept 0
+set kept {}
 if {$cts_gate_chains_below} {
   set moves {}
   foreach gate [trunk_gates] {
@@ -305,12 +306,13 @@ if {$cts_gate_chains_below} {
     }
     if {[llength $chain] == 0} continue
     set branch_net [[$gate findITerm GCLK] getNet]
-    lappend moves [list $gate $chain $net [branch_arrival $branch_net slow] [$clock_pin getNet]]
+    set parent_slew [tcl::mathfunc::max {*}[lmap load [signal_loads $net] {get_property [pin_of $load] slew_max}]]
+    lappend moves [list $gate $chain $net [branch_arrival $branch_net slow] [$clock_pin getNet] $parent_slew]
   }
   set index 0
   set done {}
   foreach move $moves {
-    lassign $move gate chain parent_net before old_net
+    lassign $move gate chain parent_net before old_net parent_slew
     set bottom [lindex $chain 0]
     set top [lindex $chain end]
     set clock_pin [$gate findITerm CLK]
@@ -333,7 +335,8 @@ if {$cts_gate_chains_below} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     }
-    lappend done [list $gate $chain $parent_net $before $gate_net $branch_net $locations [[$bottom getMaster] getName]]
+    lappend done [list $gate $chain $parent_net $before $gate_net $branch_net $locations [[$bottom getMaster] getName] \
+      $parent_slew]
     incr index
   }
   estimate_parasitics -placement
@@ -353,19 +356,19 @@ if {$cts_gate_chains_below} {
     $bottom swapMaster [[ord::get_db] findMaster [lindex $best 0]]
   }
 
-  # Take back a move that leaves the gate's clock pin, or a pin of the parent net, over the slew limit
+  # Take back a move that leaves the gate's clock pin, or a pin of the parent net, over cts_chain_max_slew
   set undone 0
   foreach move $done {
-    lassign $move gate chain parent_net before gate_net branch_net locations master
+    lassign $move gate chain parent_net before gate_net branch_net locations master parent_slew
     set pins [lmap load [signal_loads $parent_net] {pin_of $load}]
     set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-    if {$slew <= $cts_max_slew} {
+    if {$slew <= $cts_chain_max_slew} {
       incr chains_moved
       incr chain_buffers_moved [llength $chain]
       continue
     }
-    report_step [format "%s: chain of %d stays above the gate, the parent net would see %.1f ps of slew" \
-      [$gate getName] [llength $chain] $slew]
+    report_step [format "%s: chain of %d stays above the gate, the parent net would see %.1f ps of slew (%.1f ps\
+      before the moves)" [$gate getName] [llength $chain] $slew $parent_slew]
     set bottom [lindex $chain 0]
     set top [lindex $chain end]
     set clock_pin [$gate findITerm CLK]
@@ -385,6 +388,7 @@ if {$cts_gate_chains_below} {
     foreach buffer $chain location $locations {
       $buffer setLocation {*}$location
     }
+    lappend kept [list $gate $chain $parent_net]
     incr chains_kept
     incr undone
   }
@@ -392,6 +396,78 @@ if {$cts_gate_chains_below} {
     estimate_parasitics -placement
   }
   report_step "moved $chains_moved chains of $chain_buffers_moved buffers below their gates, $chains_kept kept"
+}
+
+# Share the kept chains
+# Gates whose chains stay above them and hang on the same parent net through chains of the same length take the
+# first gate's chain together, and their own chains are left without loads. A gate joins only while its clock pin's
+# slow arrival stays within cts_gate_share_tolerance of where it was and every pin on the shared net and the chain's
+# input keeps its slew under the limit, with the chain's last buffer sized for the smallest change.
+set chains_shared 0
+if {$cts_gate_chains_shared && [llength $kept] > 0} {
+  proc gate_clock_arrival {gate} {
+    return [pin_arrival [get_pins [$gate getName]/CLK] slow]
+  }
+  proc chain_slew {chain} {
+    set pins {}
+    foreach net [list [[cell_output [lindex $chain 0]] getNet] [[cell_input [lindex $chain 0]] getNet]] {
+      foreach load [signal_loads $net] {
+        lappend pins [pin_of $load]
+      }
+    }
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  }
+  set groups [dict create]
+  foreach entry $kept {
+    lassign $entry gate chain parent_net
+    dict lappend groups [list [$parent_net getName] [llength $chain]] $entry
+  }
+  set before [dict create]
+  foreach entry $kept {
+    set gate [lindex $entry 0]
+    dict set before [$gate getName] [gate_clock_arrival $gate]
+  }
+  dict for {key members} $groups {
+    if {[llength $members] < 2} continue
+    lassign [lindex $members 0] first chain
+    set bottom [lindex $chain 0]
+    set shared_net [[cell_output $bottom] getNet]
+    set sharing [list $first]
+    foreach entry [lrange $members 1 end] {
+      set gate [lindex $entry 0]
+      set clock_pin [$gate findITerm CLK]
+      set own_net [$clock_pin getNet]
+      set old_master [[$bottom getMaster] getName]
+      $clock_pin disconnect
+      $clock_pin connect $shared_net
+      lappend sharing $gate
+      set best {}
+      foreach master [lsort -unique [concat $old_master $cts_root_gate_buffers]] {
+        $bottom swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set shift 0.0
+        foreach member $sharing {
+          set shift [expr {max($shift, abs([gate_clock_arrival $member] - [dict get $before [$member getName]]))}]
+        }
+        set slew [chain_slew $chain]
+        if {$slew <= $cts_max_slew && ($best eq "" || $shift < [lindex $best 1])} {
+          set best [list $master $shift]
+        }
+      }
+      if {$best ne "" && [lindex $best 1] <= $cts_gate_share_tolerance} {
+        $bottom swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        incr chains_shared
+        continue
+      }
+      # Take the gate back onto its own chain
+      $clock_pin disconnect
+      $clock_pin connect $own_net
+      set sharing [lrange $sharing 0 end-1]
+      $bottom swapMaster [[ord::get_db] findMaster $old_master]
+    }
+  }
+  estimate_parasitics -placement
+  report_step "$chains_shared gates share another gate's chain"
 }
 
 # Remove trunk buffers left without loads
