@@ -83,7 +83,10 @@ set cts_root_gate_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # Keep the ungated trunk small
 # The trunk switches in every cycle, idle or not. The gates on it are gathered at their mean location before the
 # tree is built, each gate's own buffers go behind it, and the trunk is sized down while its sinks' arrivals move
-# together within cts_trunk_spread and by no more than cts_trunk_latency.
+# together within cts_trunk_spread and by no more than cts_trunk_latency. A chain moves while the parent net's pins
+# keep cts_chain_max_slew at the slow corner by the placement estimate. The tree builder leaves many varlen trunk
+# nets over its own 50 ps target before any move; with 70 ps the routed varlen slice's worst clock pin reads 37.7 ps
+# at the typical corner, where the sign-off allows 60 (runs/idle-power.rst). Sharing kept chains is off.
 set cts_clock_port clk
 set cts_tree_buffers {}
 set cts_gate_cluster 1

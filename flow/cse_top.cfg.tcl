@@ -90,7 +90,8 @@ set cts_root_gate_buffers {}
 
 # Keep the ungated trunk small
 # Each gate's own buffers go behind it. The top's gates stay where placement put them, along a spine of over 600 um,
-# and the trunk keeps the tree builder's sizes, since sizing it down cost the update inputs 10 ps of setup.
+# and the trunk keeps the tree builder's sizes, since sizing it down cost the update inputs 10 ps of setup. A chain
+# moves while the parent net's pins keep the tree builder's 50 ps, and kept chains are not shared.
 set cts_clock_port clk
 set cts_tree_buffers {}
 set cts_gate_cluster 0

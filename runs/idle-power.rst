@@ -136,3 +136,44 @@ The slice's trunk now costs the same in both revisions, and its buffers' interna
 of a slice's idle power is the clock nets up to the 100 gates and the gates' own clock pins, which switch whatever
 the gates' enables. The top draws a third of the whole design's idle power; its trunk spans the die to the
 eight slices, and its 251 ungated flops are the same as before.
+
+Release 1.1: the spare field and the chain moves
+------------------------------------------------
+
+With the spare field, the development build of release 1.1 (runs/signoff.csv at 992153a) and its release build at
+3e067c9 measured 12.54% in ``base`` and 16.35% in ``varlen``: each varlen slice idled at 0.555 mW against 0.361 mW in
+release 1.0. The field moves the varlen slice's placement, and its tree builder then gave 85 of the 98 gathered gates
+a chain of buffers of their own above the gate, against 16 in ``base``. The clock-tree stage moved only 6 of those
+chains below their gates and kept 79, so the ungated trunk held 121 buffers (29 in release 1.0).
+
+The stage takes a move back where a pin of the parent net ends over the slew limit. Its report now gives the parent
+net's slew before the moves as well: most varlen trunk nets that feed the chains already stood over the tree
+builder's 50 ps target at the slow corner by the placement estimate before any move (56.8 to 68.3 ps at the parents
+of the chains that attempt 6 below kept), so no move on them could pass that test. The sign-off judges the slice's registers'
+clock pins at 60 ps at the typical corner, where the release build's varlen slice read 38.4 ps.
+
+Attempts, each on the development build's varlen placement, judged by ``make clock-trunk`` at the clock-tree stage
+and then through layout by ``make idle-power`` and ``make flat-timing``:
+
+=================================================== ============ ============ ============ =========== ===========
+Attempt                                             Chains moved Trunk        Estimate at  Skew at SS  Idle ratio
+                                                    / kept       buffers      CTS          (slice)     (design)
+=================================================== ============ ============ ============ =========== ===========
+As at 3e067c9 (moves judged at 50 ps)               6 / 79       121          \-           33.0 ps     16.35%
+4. Kept chains shared by the gates on one parent    6 / 79,      114          not run      49.0 ps     not run
+   net, within 5 ps of each gate's arrival          5 shared
+5. Moves judged at 60 ps at SS                      20 / 65      102          not run      38.3 ps     not run
+6. Moves judged at 70 ps at SS (kept)               72 / 13      40           375.8 uW     42.4 ps     11.78%
+=================================================== ============ ============ ============ =========== ===========
+
+4. Sharing a kept chain among the gates on its parent net keeps the delay above the gates, but each gate's chain
+   gives it a delay of its own, so a second gate on the first's chain moved its arrival by 4 to 15 ps whatever the
+   last buffer's size, and only 5 gates could join within 5 ps. The option, ``cts_gate_chains_shared``, stays in the
+   stage and is off in both levels.
+5. and 6. The moves answer to ``cts_chain_max_slew``, 70 ps at SS in the slice. In attempt 6 the trunk fell to 40
+   buffers; ``make clock-trunk TRUNK_STAGE=final`` on the routed slice reads 372.0 uW against 610.7 uW at 3e067c9
+   (trunk buffers 235.7 against 479.0 uW), and ``make idle-power`` reads 0.320 mW for each slice idle and 11.78% for
+   the design (3.986 mW idle against 33.840 mW at full load). Flat timing passed in both modes at all three corners
+   (func setup +15.2 ps at SS, hold +8.7 ps at FF). The base slice had kept no chain, so its tree is unchanged, and
+   the top keeps 50 ps. The varlen slice's sign-off of this layout passed, with 37.7 ps at the worst clock pin at
+   TT, setup +26.4 ps at SS and hold +8.5 ps at FF.

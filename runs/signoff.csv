@@ -25,18 +25,18 @@ cse_slice-varlen,bench_idle_start_ns,3219
 cse_slice-varlen,bench_scan_update_accept_pct,75
 cse_slice-varlen,bench_snapshot_cycles,1031
 cse_slice-varlen,bench_update_accept_pct,100
-cse_slice-varlen,cell_area_um2,4362.28
+cse_slice-varlen,cell_area_um2,4379.16
 cse_slice-varlen,core_area_um2,10067.2
 cse_slice-varlen,die_area_um2,13799.8
 cse_slice-varlen,excepted_endpoints,8
 cse_slice-varlen,exceptions,4
-cse_slice-varlen,hold_slack_ns,0.008461
+cse_slice-varlen,hold_slack_ns,0.008535
 cse_slice-varlen,period_ns,0.88889
-cse_slice-varlen,power_mw,62.5033
-cse_slice-varlen,setup_slack_ns,0.022806
+cse_slice-varlen,power_mw,62.2633
+cse_slice-varlen,setup_slack_ns,0.026374
 cse_slice-varlen,synth_cells,22644
 cse_slice-varlen,timed_endpoints,26148
-cse_slice-varlen,wire_length_um,235062
+cse_slice-varlen,wire_length_um,233294
 cse_top-base,bench_full_load_end_ns,3329
 cse_top-base,bench_full_load_start_ns,256
 cse_top-base,bench_idle_end_ns,6380
@@ -84,19 +84,19 @@ cse_top-varlen,bench_idle_start_ns,3289
 cse_top-varlen,bench_scan_update_accept_pct,75
 cse_top-varlen,bench_snapshot_cycles,1037
 cse_top-varlen,bench_update_accept_pct,100
-cse_top-varlen,cell_area_um2,5181.45
+cse_top-varlen,cell_area_um2,5044.07
 cse_top-varlen,core_area_um2,144167
 cse_top-varlen,die_area_um2,144170
 cse_top-varlen,excepted_endpoints,660
 cse_top-varlen,exceptions,24
-cse_top-varlen,hold_slack_ns,0.00762
+cse_top-varlen,hold_slack_ns,0.007905
 cse_top-varlen,max_delays_ns,1.888
 cse_top-varlen,period_ns,0.88889
-cse_top-varlen,power_mw,502.65
-cse_top-varlen,setup_slack_ns,0.019586
+cse_top-varlen,power_mw,500.766
+cse_top-varlen,setup_slack_ns,0.019191
 cse_top-varlen,synth_cells,16801
 cse_top-varlen,timed_endpoints,32582
-cse_top-varlen,wire_length_um,293231
+cse_top-varlen,wire_length_um,287877
 cse_top-varlen-eco1,bench_full_load_end_ns,3238
 cse_top-varlen-eco1,bench_full_load_start_ns,256
 cse_top-varlen-eco1,bench_idle_end_ns,6289
@@ -104,16 +104,16 @@ cse_top-varlen-eco1,bench_idle_start_ns,3289
 cse_top-varlen-eco1,bench_scan_update_accept_pct,75
 cse_top-varlen-eco1,bench_snapshot_cycles,1037
 cse_top-varlen-eco1,bench_update_accept_pct,100
-cse_top-varlen-eco1,cell_area_um2,5181.45
+cse_top-varlen-eco1,cell_area_um2,5044.07
 cse_top-varlen-eco1,core_area_um2,144167
 cse_top-varlen-eco1,die_area_um2,144170
 cse_top-varlen-eco1,excepted_endpoints,660
 cse_top-varlen-eco1,exceptions,24
-cse_top-varlen-eco1,hold_slack_ns,0.00762
+cse_top-varlen-eco1,hold_slack_ns,0.007905
 cse_top-varlen-eco1,max_delays_ns,1.888
 cse_top-varlen-eco1,period_ns,0.88889
-cse_top-varlen-eco1,power_mw,502.65
-cse_top-varlen-eco1,setup_slack_ns,0.019586
+cse_top-varlen-eco1,power_mw,500.766
+cse_top-varlen-eco1,setup_slack_ns,0.019188
 cse_top-varlen-eco1,synth_cells,16802
 cse_top-varlen-eco1,timed_endpoints,32582
-cse_top-varlen-eco1,wire_length_um,293259
+cse_top-varlen-eco1,wire_length_um,287908
