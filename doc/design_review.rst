@@ -160,7 +160,7 @@ L3    serious  A spare scan flop with its clock tied stops      Every spare carr
 L4    serious  Changing the RTL in place leaves the base-layer  The ECO'd tops have names, build folders     ``make signoff`` from a clean checkout builds
                top with the fix already in it, and the flow's   and configurations of their own              and judges all six configurations, with
                copy of the recovered layout over ``final.*``    (``cse_top-REV-eco1``), and the base-layer   ``git status`` empty before and after: the
-               would overwrite an ECO written into the same     tops are built from the release 1.0 RTL of   release build of 3e067c9 did, in one build
+               would overwrite an ECO written into the same     tops are built from the release 1.0 RTL of   release build of 459d0cf did, in one build
                folder                                           the configuration path, in rtl/release-1.0   folder (runs/release-1.1.rst)
 L5    serious  A spare flop's clock stub slows its whole leaf,  An ECO that uses a spare flop takes an       No test: this ECO uses no flop. The rule stands
                where the top holds at FF with 7.5 and 5.9 ps,   ungated leaf with hold slack to spare, times in the plan for later ECOs

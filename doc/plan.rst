@@ -362,7 +362,9 @@ Between snapshots every gate is off and only the ungated trunk switches, so the 
 98 gates that hang on the root clock (configuration, threshold and class-map gates, and the staging's snapshot-number
 gate) are gathered at their mean location before the tree is built, so that the trunk ends in one short cluster and
 the wires out to each gate's registers switch only while that gate is on. Where the tree builder then drives a gate
-through buffers of its own, to balance a fast branch, those buffers are moved behind the gate. Last, the trunk's
+through buffers of its own, to balance a fast branch, those buffers are moved behind the gate, unless the gate's
+new parent net would exceed 70 ps of slew at SS by the placement estimate (the sign-off allows 60 ps at TT at the
+registers' clock pins; the routed slices read 35 to 38). Last, the trunk's
 buffers are sized down while every load keeps its slew under 50 ps and the arrivals at the trunk's sinks move
 together within 15 ps. runs/idle-power.rst gives the attempts and their figures. The top keeps its tree, moves its
 gates' own buffers behind them, and puts a buffer on each slice's clock pin that lies more than 8 ps ahead of the top

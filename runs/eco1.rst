@@ -118,25 +118,27 @@ Timing at every corner
 ----------------------
 
 The stage times ``frozen.start.odb`` and its result at every corner on extracted wires, with the slices' views
-(``reports/eco1_timing.txt``). Worst slack in ps, total negative slack 0 everywhere:
+(``reports/eco1_timing.txt`` of the release build of 459d0cf, where the varlen slice has its final clock tree). Worst
+slack in ps, total negative slack 0 everywhere:
 
 ============ ====================== ====================== ====================== ======================
 Corner       ``base`` setup         ``base`` hold          ``varlen`` setup       ``varlen`` hold
 ============ ====================== ====================== ====================== ======================
-SS           63.1, unchanged        21.1, unchanged        25.1, unchanged        12.7, unchanged
-TT           162.2, unchanged       13.7, unchanged        138.5, unchanged       14.6, unchanged
-FF           209.7, unchanged       8.6 to 8.5             197.8, unchanged       8.1, unchanged
+SS           63.1, unchanged        21.1, unchanged        26.1, unchanged        22.0, unchanged
+TT           162.2, unchanged       13.7, unchanged        153.8, unchanged       14.6, unchanged
+FF           209.7, unchanged       8.6 to 8.5             215.5, unchanged       8.7, unchanged
 ============ ====================== ====================== ====================== ======================
 
-The worst path through the patch ends at ``u_cfg_tx.cfg_out_data[17]``, with 130.4 ps (``base``) and 53.6 ps
-(``varlen``) of setup slack at SS and 32.9 and 48.1 ps of hold slack at FF. The 0.1 ps of hold lost in ``base`` is on
+The worst path through the patch ends at ``u_cfg_tx.cfg_out_data[17]``, with 130.4 ps (``base``) and 48.0 ps
+(``varlen``) of setup slack at SS and 32.9 and 40.3 ps of hold slack at FF. The 0.1 ps of hold lost in ``base`` is on
 a scan path near the patch, ``u_cfg_tx.read_first_q[31]``, which does not pass through it. These are the flow's
 figures. The sign-off's are below.
 
 Sign-off of the ECO'd tops
 --------------------------
 
-Both ECO'd tops were signed off in the development build by recording runs (runs/signoff.csv). ``frozen`` compares
+Both ECO'd tops were signed off in the development build by recording runs (runs/signoff.csv); the varlen ECO'd top
+again after the varlen slice's clock-tree change of 63d8239, whose figures the table gives. ``frozen`` compares
 ``final.def`` with ``frozen.start.def``, the base-layer top's final DEF; the flow's newer database format is not read
 by the sign-off's tools, so the stage keeps a DEF copy beside ``frozen.start.odb``.
 
@@ -150,7 +152,7 @@ cells resized / moved           0 / 0                     0 / 0
 nets rerouted                   6, the stage's ECO nets   6, the stage's ECO nets
 Layers kept by ``frozen``       V0, V4 to V9, M5 to M9,   V0, V4 to V9, M5 to M9,
                                 Pad                       Pad
-Setup at SS / hold at FF        +48.0 / +8.07 ps          +19.6 / +7.62 ps
+Setup at SS / hold at FF        +48.0 / +8.07 ps          +19.2 / +7.91 ps
 equiv, rtl                      PASS (fixed RTL)          PASS (fixed RTL)
 Gate-level bench (gatesim)      PASS, ``config`` too      PASS, ``config`` too
 Coverage, lines / branches      100% / 99.7%              100% / 99.8%
@@ -160,7 +162,7 @@ Mutants, all / control          29/30, 19/20              29/30, 17/20
 The first recording run of ``cse_top-base-eco1`` started while the slice's own run was still in progress, so its
 levels check found no passing slice run and its power and IR drop left out the slices; only ``levels`` failed. A
 second run was killed by the kernel for lack of memory, with four top runs and the CI test on the machine at once.
-The third run gave SIGNOFF PASS. The release build of 3e067c9 (runs/release-1.1.rst) gave SIGNOFF PASS under
-``--release`` for both ECO'd tops, with the same figures. The base-layer tops are open only on the four rows of signoff/pending:
+The third run gave SIGNOFF PASS. The release builds of 3e067c9 and of 459d0cf, the release commit (runs/release-1.1.rst),
+gave SIGNOFF PASS under ``--release`` for both ECO'd tops, with the figures above. The base-layer tops are open only on the four rows of signoff/pending:
 ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the ``config`` run, as the known fault must, and every
 other check passes.

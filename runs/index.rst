@@ -128,20 +128,53 @@ rerouted
 cse_top-varlen-eco1, metal-only   sign-off     +19.6      0         +7.6      none       0            5,181     `eco1.rst`_
 ECO: PASS, frozen with 0 cells
 changed and 6 nets rerouted
+cse_slice-base, first release     sign-off     +28.3      0         +10.6     none       0            4,139     `release-1.1.rst`_
+build of 1.1, 3e067c9: PASS
+under --release
+cse_slice-varlen, first release   sign-off     +22.8      0         +8.5      none       0            4,362     `release-1.1.rst`_
+build, 3e067c9: PASS under
+--release (idle power 16.35%)
+cse_top-base, first release       sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
+build, 3e067c9: OPEN on the
+known fault
+cse_top-varlen, first release     sign-off     +19.6      0         +7.6      none       0            5,181     `release-1.1.rst`_
+build, 3e067c9: OPEN on the
+known fault
+cse_top-base-eco1, first release  sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
+build, 3e067c9: PASS under
+--release
+cse_top-varlen-eco1, first        sign-off     +19.6      0         +7.6      none       0            5,181     `release-1.1.rst`_
+release build, 3e067c9: PASS
+under --release
+cse_slice-varlen, kept chains     clock tree   not run    \-        \-        not run    not run      \-        `idle-power.rst`_
+shared on their parent nets: 5
+gates joined, not kept
+cse_slice-varlen, chain moves     clock tree   not run    \-        \-        not run    not run      \-        `idle-power.rst`_
+judged at 60 ps: 20 moved, 65
+kept
+cse_slice-varlen, chain moves     sign-off     +26.4      0         +8.5      none       0            4,379     `idle-power.rst`_
+judged at 70 ps, 63d8239,
+recording run: PASS (idle
+power 11.78%)
+cse_top-varlen, on that slice,    sign-off     +19.2      0         +7.9      none       0            5,044     `idle-power.rst`_
+recording run: OPEN on the
+known fault
+cse_top-varlen-eco1, on that      sign-off     +19.2      0         +7.9      none       0            5,044     `idle-power.rst`_
+slice, recording run: PASS
 cse_slice-base, release 1.1,      sign-off     +28.3      0         +10.6     none       0            4,139     `release-1.1.rst`_
-3e067c9: PASS under --release
-cse_slice-varlen, release 1.1,    sign-off     +22.8      0         +8.5      none       0            4,362     `release-1.1.rst`_
-3e067c9: PASS under --release
-cse_top-base, release 1.1         sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
-base layers, 3e067c9: OPEN on
-the known fault
-cse_top-varlen, release 1.1       sign-off     +19.6      0         +7.6      none       0            5,181     `release-1.1.rst`_
-base layers, 3e067c9: OPEN on
-the known fault
+459d0cf: PASS under --release
+cse_slice-varlen, release 1.1,    sign-off     +26.4      0         +8.5      none       0            4,379     `release-1.1.rst`_
+459d0cf: PASS under --release
+cse_top-base, release 1.1 base    sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
+layers, 459d0cf: OPEN on the
+known fault
+cse_top-varlen, release 1.1 base  sign-off     +19.2      0         +7.9      none       0            5,044     `release-1.1.rst`_
+layers, 459d0cf: OPEN on the
+known fault
 cse_top-base-eco1, release 1.1,   sign-off     +48.0      0         +8.1      none       0            5,269     `release-1.1.rst`_
-3e067c9: PASS under --release
-cse_top-varlen-eco1, release      sign-off     +19.6      0         +7.6      none       0            5,181     `release-1.1.rst`_
-1.1, 3e067c9: PASS under
+459d0cf: PASS under --release
+cse_top-varlen-eco1, release      sign-off     +19.2      0         +7.9      none       0            5,044     `release-1.1.rst`_
+1.1, 459d0cf: PASS under
 --release
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 

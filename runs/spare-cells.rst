@@ -65,38 +65,40 @@ Each level beside release 1.0
 -----------------------------
 
 Figures of release 1.1 come from the recording sign-off runs and the project's checks of the development build
-(runs/signoff.csv), which the release build of 3e067c9 reproduced exactly (runs/release-1.1.rst); release 1.0's from its release build (runs/release-1.0.rst). The ECO'd tops have the same figures
+(runs/signoff.csv) and, for ``varlen``, from the recording runs of 63d8239 with the slice's new chain-move rule,
+which the release build of 459d0cf reproduced (runs/release-1.1.rst); release 1.0's from its release build (runs/release-1.0.rst). The ECO'd tops have the same figures
 as their base layers, to the tenth of a picosecond, except the hold slack of ``cse_top-base-eco1`` (+8.07 against
 +8.11 ps).
 
 =================================== ===================== ===================== ===================== =====================
 Figure                              ``base`` 1.0          ``base`` 1.1          ``varlen`` 1.0        ``varlen`` 1.1
 =================================== ===================== ===================== ===================== =====================
-Slice setup at SS / hold at FF      +30.3 / +10.5 ps      +28.3 / +10.6 ps      +23.6 / +9.4 ps       +22.8 / +8.5 ps
-Slice cell area, placed cells       4,108 um2, 25,895     4,139 um2, 26,099     4,297 um2, 27,163     4,362 um2, 27,648
-Slice utilization, placed / routed  51.6% / 55.1%         52.5% / 55.5%         54.6% / 57.6%         55.4% / 58.4%
-Same without spares                 \-                    51.9% / 54.8%         \-                    54.8% / 57.8%
+Slice setup at SS / hold at FF      +30.3 / +10.5 ps      +28.3 / +10.6 ps      +23.6 / +9.4 ps       +26.4 / +8.5 ps
+Slice cell area, placed cells       4,108 um2, 25,895     4,139 um2, 26,099     4,297 um2, 27,163     4,379 um2, 27,615
+Slice utilization, placed / routed  51.6% / 55.1%         52.5% / 55.5%         54.6% / 57.6%         55.4% / 58.6%
+Same without spares                 \-                    51.9% / 54.8%         \-                    54.8% / 58.0%
 Slice IR drop                       0.67%                 0.68%                 0.67%                 0.67%
-Top setup at SS / hold at FF        +27.5 / +7.5 ps       +48.0 / +8.1 ps       +34.4 / +5.9 ps       +19.6 / +7.6 ps
-Top cell area, placed cells         4,898 um2, 30,827     5,269 um2, 34,539     4,979 um2, 31,679     5,181 um2, 34,160
+Top setup at SS / hold at FF        +27.5 / +7.5 ps       +48.0 / +8.1 ps       +34.4 / +5.9 ps       +19.2 / +7.9 ps
+Top cell area, placed cells         4,898 um2, 30,827     5,269 um2, 34,539     4,979 um2, 31,679     5,044 um2, 32,691
 Top IR drop                         1.14%                 1.14%                 1.15%                 1.15%
-Flat setup, func, SS                +12.5 ps              +15.1 ps              +11.9 ps              +13.5 ps
-Flat hold, func and shift, FF       +7.8 ps               +8.1 ps               +6.1 ps               +8.1 ps
-Core skew, flat, SS                 59.6 ps               46.8 ps               54.9 ps               53.5 ps
-Idle against full-load cell power   12.75%                12.54%                13.03%                16.35% (over 15%)
+Flat setup, func, SS                +12.5 ps              +15.1 ps              +11.9 ps              +15.2 ps
+Flat hold, func and shift, FF       +7.8 ps               +8.1 ps               +6.1 ps               +8.7 ps
+Core skew, flat, SS                 59.6 ps               46.8 ps               54.9 ps               51.3 ps
+Idle against full-load cell power   12.75%                12.54%                13.03%                11.78%
 =================================== ===================== ===================== ===================== =====================
 
 The thin margins of release 1.0, the top's hold at FF and the flat setup at SS, are at least where they were in both
-revisions. The varlen top's setup fell from +34.4 to +19.6 ps, with its worst path in the merge chain, and still meets
+revisions. The varlen top's setup fell from +34.4 to +19.2 ps, with its worst path in the merge chain, and still meets
 the 10 ps margin of the flow. The tops grew by 200 to 370 um2, most of it hold buffers: a trial of the top without
 the field but with its placement seed changed moved the tree stage's hold buffers from 2,785 to 3,861, and one with
 the field shifted by 7.56 um to 3,244, so the count follows small changes of placement rather than the field itself.
 The grid was kept as derived, not at the luckiest offset.
 
-The varlen slice misses the idle-power target. Its tree builder, on the placement that the field gives, hangs 79 of
-the 98 gathered clock gates below buffers of their own on nets that cannot take the gate's clock pin within the 50 ps
-slew limit, so the clock-tree stage leaves those buffers above the gates, where they switch while the slice idles.
-The slice's ungated trunk holds 121 buffers (479 uW of the 611 uW that ``make clock-trunk TRUNK_STAGE=cts`` estimates)
-against 29 in release 1.0. The same build without the field, tried once, keeps 29. Sizing up the drivers of the nets
-that take the moved gates, tried once, left 103 buffers and raised the skew to 55 ps, so it was not kept. The miss
-stays open in signoff/pending.
+The varlen slice first missed the idle-power target, at 16.35% in the development build and in the first release
+build at 3e067c9. Its tree builder, on the placement that the field gives, hangs 85 of the 98 gathered clock gates
+below buffers of their own, and the clock-tree stage kept 79 of those chains above their gates, where they switch
+while the slice idles, because their parent nets stood over the 50 ps slew target before any move: the ungated trunk
+held 121 buffers against 29 in release 1.0. Sizing up the drivers of those nets left 103 buffers and raised the
+skew to 55 ps; sharing kept chains between gates joined only 5. With the moves judged at 70 ps at SS (63d8239), 72
+chains move, the trunk holds 40 buffers and idle power is 11.78%; the base slice, which kept no chain, is unchanged
+(runs/idle-power.rst).
