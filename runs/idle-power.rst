@@ -166,10 +166,13 @@ As at 3e067c9 (moves judged at 50 ps)               6 / 79       121          \-
 6. Moves judged at 70 ps at SS (kept)               72 / 13      40           375.8 uW     42.4 ps     11.78%
 =================================================== ============ ============ ============ =========== ===========
 
-4. Sharing a kept chain among the gates on its parent net keeps the delay above the gates, but each gate's chain
-   gives it a delay of its own, so a second gate on the first's chain moved its arrival by 4 to 15 ps whatever the
-   last buffer's size, and only 5 gates could join within 5 ps. The option, ``cts_gate_chains_shared``, stays in the
-   stage and is off in both levels.
+4. Sharing a kept chain among the gates on its parent net keeps the delay above the gates. A gate joins only if some
+   size of the chain's last buffer keeps every sharing gate's arrival within 5 ps and the chain's nets under the
+   50 ps limit. Only 5 gates joined. Each gate's own chain had given it a delay of its own, so most sizes moved a
+   gate's arrival by 4 to 15 ps. The sizes that stayed within 5 ps left the nets at 52 to 58 ps, because those nets
+   stood over 50 ps before any change. That is the cause that attempts 5 and 6 address. The option,
+   ``cts_gate_chains_shared``, stays in the stage and is off in both levels; it was not tried with the higher slew
+   bound.
 5. and 6. The moves answer to ``cts_chain_max_slew``, 70 ps at SS in the slice. In attempt 6 the trunk fell to 40
    buffers; ``make clock-trunk TRUNK_STAGE=final`` on the routed slice reads 372.0 uW against 610.7 uW at 3e067c9
    (trunk buffers 235.7 against 479.0 uW), and ``make idle-power`` reads 0.320 mW for each slice idle and 11.78% for
