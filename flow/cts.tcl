@@ -94,6 +94,11 @@ proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Worst slew over the signal loads of a net
+proc load_slew {net} {
+  return [tcl::mathfunc::max {*}[lmap load [signal_loads $net] {get_property [pin_of $load] slew_max}]]
+}
+
 proc slow_arrival {iterm} {
   return [pin_arrival [pin_of $iterm] slow]
 }
@@ -306,7 +311,7 @@ if {$cts_gate_chains_below} {
     }
     if {[llength $chain] == 0} continue
     set branch_net [[$gate findITerm GCLK] getNet]
-    set parent_slew [tcl::mathfunc::max {*}[lmap load [signal_loads $net] {get_property [pin_of $load] slew_max}]]
+    set parent_slew [load_slew $net]
     lappend moves [list $gate $chain $net [branch_arrival $branch_net slow] [$clock_pin getNet] $parent_slew]
   }
   set index 0
@@ -360,8 +365,7 @@ if {$cts_gate_chains_below} {
   set undone 0
   foreach move $done {
     lassign $move gate chain parent_net before gate_net branch_net locations master parent_slew
-    set pins [lmap load [signal_loads $parent_net] {pin_of $load}]
-    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set slew [load_slew $parent_net]
     if {$slew <= $cts_chain_max_slew} {
       incr chains_moved
       incr chain_buffers_moved [llength $chain]
@@ -409,13 +413,8 @@ if {$cts_gate_chains_shared && [llength $kept] > 0} {
     return [pin_arrival [get_pins [$gate getName]/CLK] slow]
   }
   proc chain_slew {chain} {
-    set pins {}
-    foreach net [list [[cell_output [lindex $chain 0]] getNet] [[cell_input [lindex $chain 0]] getNet]] {
-      foreach load [signal_loads $net] {
-        lappend pins [pin_of $load]
-      }
-    }
-    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set bottom [lindex $chain 0]
+    return [expr {max([load_slew [[cell_output $bottom] getNet]], [load_slew [[cell_input $bottom] getNet]])}]
   }
   set groups [dict create]
   foreach entry $kept {
