@@ -3,6 +3,10 @@
 REVISION ?= base
 export REVISION
 
+# The core clock's period by speed grade, for the simulations that the checks run
+CORE_PERIOD_NS_1125 = 0.88889
+CORE_PERIOD_NS_1200 = 0.83333
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/metal_eco.mk
@@ -119,7 +123,7 @@ ci:
 
 # Run every bench run in the four-state simulator, with the RTL's assertions on
 # The RTL checks take the fixed RTL of the ECO'd top, and SIM_DESIGN=cse_top-base runs the base-layer top's.
-SIM_DESIGN ?= cse_top-$(REVISION)-eco1
+SIM_DESIGN ?= $(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1)
 SIM_DIR = build/sim-$(SIM_DESIGN)
 SIM_RUNS = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json runs
 
@@ -130,7 +134,7 @@ $(SIM_DIR)/files.f: designs/$(SIM_DESIGN).json scripts/bench_list.py
 sim: $(SIM_DIR)/files.f
 	@$(SIM_RUNS) | while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-	  $(call sim_run,$<,tb_cse,1) $$args +period_ns=0.88889 > $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
+	  $(call sim_run,$<,tb_cse,1) $$args +period_ns=$(CORE_PERIOD_NS_$(GRADE)) > $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" != "BENCH PASS" ]; then \
 	    tail -n 5 $(SIM_DIR)/$$name.log; echo "sim: $$args failed"; exit 1; fi; \
 	  echo "sim: $$args passed"; \
@@ -138,7 +142,7 @@ sim: $(SIM_DIR)/files.f
 
 # Show that a failing run fails the target
 sim-bad: $(SIM_DIR)/files.f
-	@if $(call sim_run,$<,tb_cse,1) +test=no_such_test +period_ns=0.88889 > $(SIM_DIR)/bad.log 2>&1 && \
+	@if $(call sim_run,$<,tb_cse,1) +test=no_such_test +period_ns=$(CORE_PERIOD_NS_$(GRADE)) > $(SIM_DIR)/bad.log 2>&1 && \
 	  [ "$$(tail -n 1 $(SIM_DIR)/bad.log)" = "BENCH PASS" ]; then \
 	  echo "sim-bad: an unknown test passed"; exit 1; else echo "sim-bad: an unknown test failed as it must"; fi
 
@@ -147,9 +151,9 @@ sim-bad: $(SIM_DIR)/files.f
 # they stand, so run make place first.
 CHECK_STAGE ?= place
 # The checks read the base-layer top, or the ECO'd top with CHECK_TOP=cse_top-$(REVISION)-eco1
-CHECK_TOP ?= cse_top-$(REVISION)
+CHECK_TOP ?= cse_top$(GRADE_TAG)-$(REVISION)
 TOP_RUN_DIR = $(RUN_ROOT)/$(CHECK_TOP)
-CHECK_DIR = build/checks-$(CHECK_TOP:cse_top-%=%)
+CHECK_DIR = build/checks$(patsubst cse_top%,%,$(CHECK_TOP))
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 NETLIST_MODELS = $(wildcard models/cells/*.v) $(wildcard models/macros/*.v)
 RTL_CHECK_FILES = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json files | grep -v '^tb/'
@@ -319,11 +323,11 @@ reset-x-bad:
 .PHONY: hold-buffers
 hold-buffers:
 	@for level in cse_slice cse_top; do \
-	  folder=$(RUN_ROOT)/$$level-$(REVISION); [ $$level = cse_slice ] || folder=$(TOP_RUN_DIR); \
+	  folder=$(call run_dir,cse_slice); [ $$level = cse_slice ] || folder=$(TOP_RUN_DIR); \
 	  database=$$folder/$(CHECK_STAGE).odb; \
 	  test -f $$database || { echo "hold-buffers: $$database is missing"; exit 1; }; \
-	  LEVEL=$$level REVISION=$(REVISION) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
-	    DATABASE=$$database REPORT=$$folder/reports/hold_buffers.txt \
+	  LEVEL=$$level REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) \
+	    SLICE_ABSTRACT=$(SLICE_ABSTRACT) DATABASE=$$database REPORT=$$folder/reports/hold_buffers.txt \
 	    $(call pnr_run,scripts/hold_buffers.tcl,$$folder/logs/hold_buffers.log) > /dev/null 2>&1 || \
 	    { tail -n 20 $$folder/logs/hold_buffers.log; exit 1; }; \
 	  cat $$folder/reports/hold_buffers.txt; \
@@ -359,6 +363,9 @@ include scripts/utilization.mk
 
 # Spare field
 include scripts/spares.mk
+
+# Views of the released grade
+include scripts/release_sums.mk
 
 # Hand-off views
 include scripts/handoff.mk
