@@ -41,21 +41,24 @@ DONT_USE ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
 
 # RTL by level
 # Named files come first, and every other module is found in the search folders by its file name, the first folder
-# first. The base-layer top keeps the configuration path of release 1.0, and the ECO'd top (eco1) takes the fixed RTL.
+# first. In the 1.125 GHz grade the base-layer top keeps the configuration path of release 1.0, and the ECO'd top
+# (eco1) takes the fixed RTL. The 1.2 GHz grade's top is built from the fixed RTL and has no ECO.
+GRADE ?= 1125
+GRADE_TAG ?= $(if $(filter 1125,$(GRADE)),,_$(GRADE))
 RTL_DIR ?= $(ROOT)/rtl
 BASE_LAYER_RTL_DIR ?= $(RTL_DIR)/release-1.0
 RTL_SEARCH ?= $(RTL_DIR)
-TOP_RTL_SEARCH ?= $(BASE_LAYER_RTL_DIR) $(RTL_DIR)
+TOP_RTL_SEARCH ?= $(if $(GRADE_TAG),$(RTL_DIR),$(BASE_LAYER_RTL_DIR) $(RTL_DIR))
 SLICE_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_slice.sv $(RTL_DIR)/cse_packer_$(REVISION).sv
-TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(BASE_LAYER_RTL_DIR)/cse_top.sv
+TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(if $(GRADE_TAG),$(RTL_DIR),$(BASE_LAYER_RTL_DIR))/cse_top.sv
 ECO_TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top.sv
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_SEARCH)))
 TOP_RTL_FILES = $(wildcard $(addsuffix /*.sv,$(TOP_RTL_SEARCH)))
 CONSTRAINTS_DIR ?= $(ROOT)/constraints
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
-SLICE_DIR = $(BUILD)/cse_slice-$(REVISION)
-TOP_DIR = $(BUILD)/cse_top-$(REVISION)
+SLICE_DIR = $(BUILD)/cse_slice$(GRADE_TAG)-$(REVISION)
+TOP_DIR = $(BUILD)/cse_top$(GRADE_TAG)-$(REVISION)
 ECO_TOP_DIR = $(BUILD)/cse_top-$(REVISION)-eco1
 
 # Liberty of the placed slice, once there is one
@@ -93,10 +96,10 @@ endef
 .PHONY: TOOLS_FORCE
 TOOLS_FORCE:
 
-$(SLICE_DIR)/stamps/synth.sum: $(SLICE_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_slice.func.sdc $(SYNTH_SCRIPT) TOOLS_FORCE
+$(SLICE_DIR)/stamps/synth.sum: $(SLICE_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_slice$(GRADE_TAG).func.sdc $(SYNTH_SCRIPT) TOOLS_FORCE
 	$(synth_stamp)
 
-$(TOP_DIR)/stamps/synth.sum: $(TOP_SOURCES) $(TOP_RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) \
+$(TOP_DIR)/stamps/synth.sum: $(TOP_SOURCES) $(TOP_RTL_FILES) $(CONSTRAINTS_DIR)/cse_top$(GRADE_TAG).func.sdc $(SYNTH_SCRIPT) \
     $(SLICE_LIB) TOOLS_FORCE
 	$(synth_stamp)
 
@@ -105,10 +108,10 @@ $(ECO_TOP_DIR)/stamps/synth.sum: $(ECO_TOP_SOURCES) $(RTL_FILES) $(CONSTRAINTS_D
 	$(synth_stamp)
 
 $(SLICE_DIR)/synth/synth.v: $(SLICE_DIR)/stamps/synth.sum
-	$(call synth_steps,cse_slice,$(@D),$(SLICE_SOURCES),,$(CONSTRAINTS_DIR)/cse_slice.func.sdc,$(MACRO_LIBS),$(RTL_SEARCH))
+	$(call synth_steps,cse_slice,$(@D),$(SLICE_SOURCES),,$(CONSTRAINTS_DIR)/cse_slice$(GRADE_TAG).func.sdc,$(MACRO_LIBS),$(RTL_SEARCH))
 
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/stamps/synth.sum
-	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB),$(TOP_RTL_SEARCH))
+	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top$(GRADE_TAG).func.sdc,$(SLICE_LIB),$(TOP_RTL_SEARCH))
 
 $(ECO_TOP_DIR)/synth/synth.v: $(ECO_TOP_DIR)/stamps/synth.sum
 	$(call synth_steps,cse_top,$(@D),$(ECO_TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB),$(RTL_SEARCH))
