@@ -11,6 +11,16 @@ set lef_dir $platform_dir/lef
 
 source flow/$level.cfg.tcl
 
+# A speed grade other than the released 1.125 GHz one reads its own settings after the level's, and they change only
+# what they name. Every closure means of that grade is such a setting, off in the 1.125 GHz grade.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1125"}]
+if {$grade ni {1125 1200}} {
+  error "GRADE must be 1125 or 1200, not $grade"
+}
+if {$grade ne "1125"} {
+  source flow/${level}_$grade.cfg.tcl
+}
+
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Name the kit views

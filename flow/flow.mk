@@ -36,38 +36,51 @@ settings_route := route|cts|repair|report|scan
 input_eco := route
 settings_eco := eco|route|cts|repair|report|scan
 
-run_dir = $(RUN_ROOT)/$(1)-$(REVISION)
+# Speed grade
+# GRADE=1125 is the released 1.125 GHz grade and GRADE=1200 the 1.2 GHz one. A grade's configurations, build folders,
+# constraints and settings carry its tag (cse_slice_1200-base), except those of the 1.125 GHz grade, which keep the
+# names they were released under. The 1.2 GHz grade's settings are flow/LEVEL_1200.cfg.tcl, read after the level's.
+GRADE ?= 1125
+export GRADE
+ifeq ($(filter 1125 1200,$(GRADE)),)
+$(error GRADE must be 1125 or 1200, not $(GRADE))
+endif
+GRADE_TAG := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
+GRADE_CFG_cse_slice := $(if $(GRADE_TAG),flow/cse_slice$(GRADE_TAG).cfg.tcl)
+GRADE_CFG_cse_top := $(if $(GRADE_TAG),flow/cse_top$(GRADE_TAG).cfg.tcl)
+
+run_dir = $(RUN_ROOT)/$(1)$(GRADE_TAG)-$(REVISION)
 NETLIST_cse_slice ?= $(call run_dir,cse_slice)/synth/synth.v
 NETLIST_cse_top ?= $(call run_dir,cse_top)/synth/synth.v
-SDC_cse_slice ?= constraints/cse_slice.func.sdc
-SDC_cse_top ?= constraints/cse_top.func.sdc
+SDC_cse_slice ?= constraints/cse_slice$(GRADE_TAG).func.sdc
+SDC_cse_top ?= constraints/cse_top$(GRADE_TAG).func.sdc
 SLICE_ABSTRACT ?= $(call run_dir,cse_slice)/abstract
 SLICE_VIEWS := $(SLICE_ABSTRACT)/cse_slice.lef $(SLICE_ABSTRACT)/cse_slice.slow.lib
 VIEWS_cse_slice :=
 VIEWS_cse_top := $(SLICE_VIEWS)
 
 DERIVE_PINS ?= 0
-stage_env = LEVEL=$(1) REVISION=$(REVISION) RUN_DIR=$(call run_dir,$(1)) FLOW_THREADS=$(FLOW_THREADS) DERIVE_PINS=$(DERIVE_PINS) \
+stage_env = LEVEL=$(1) REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$(call run_dir,$(1)) FLOW_THREADS=$(FLOW_THREADS) DERIVE_PINS=$(DERIVE_PINS) \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SLICE_ABSTRACT=$(SLICE_ABSTRACT)
 
 # Run one stage
 define run_stage
 @mkdir -p $(call run_dir,$(1))/logs
-@echo "$(1)-$(REVISION) $(2): running"
+@echo "$(1)$(GRADE_TAG)-$(REVISION) $(2): running"
 @start=$$(date +%s); \
 $(call stage_env,$(1)) $(3) $(call pnr_run,flow/$(4).tcl,$(call run_dir,$(1))/logs/$(2).log) > /dev/null 2>&1 || \
-  { tail -n 30 $(call run_dir,$(1))/logs/$(2).log; echo "$(1)-$(REVISION) $(2): failed, see logs/$(2).log"; exit 1; }; \
+  { tail -n 30 $(call run_dir,$(1))/logs/$(2).log; echo "$(1)$(GRADE_TAG)-$(REVISION) $(2): failed, see logs/$(2).log"; exit 1; }; \
 seconds=$$(( $$(date +%s) - start )); \
 echo "$(2) $$seconds s" >> $(call run_dir,$(1))/logs/times.txt; \
-echo "$(1)-$(REVISION) $(2): done in $$seconds s"
+echo "$(1)$(GRADE_TAG)-$(REVISION) $(2): done in $$seconds s"
 endef
 
 # Write a content stamp
 # The stamp changes only with the content of the inputs and settings, so new dates alone redo nothing.
 define write_stamp
 @mkdir -p $(dir $@)
-@{ md5sum $(filter-out FORCE %.cfg.tcl,$^); grep -E '^set (design|$(2))_' flow/$(1).cfg.tcl; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1)-$(REVISION) $(notdir $(basename $@)): inputs changed"; fi
+@{ md5sum $(filter-out FORCE %.cfg.tcl,$^); grep -hE '^set (design|$(2))_' flow/$(1).cfg.tcl $(GRADE_CFG_$(1)); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1)$(GRADE_TAG)-$(REVISION) $(notdir $(basename $@)): inputs changed"; fi
 endef
 
 stage_input = $(if $(filter netlist,$(input_$(2))),$(NETLIST_$(1)),$(call run_dir,$(1))/$(input_$(2)).odb)
@@ -78,7 +91,7 @@ $(call run_dir,$(1))/$(2).odb: $(call run_dir,$(1))/stamps/$(2).sum
 	$$(call run_stage,$(1),$(2),,$(2))
 
 $(call run_dir,$(1))/stamps/$(2).sum: $(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(SDC_$(1)) $(VIEWS_$(1)) $(if $(filter floorplan,$(2)),$(wildcard views/$(1).pins)) FORCE
+    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) $(if $(filter floorplan,$(2)),$(wildcard views/$(1).pins)) FORCE
 	$$(call write_stamp,$(1),$(settings_$(2)))
 endef
 
@@ -90,18 +103,18 @@ $(call run_dir,$(1))/reports/place_summary.txt: $(call run_dir,$(1))/stamps/repo
 	$$(call run_stage,$(1),report,,report)
 
 $(call run_dir,$(1))/stamps/report.sum: $(call run_dir,$(1))/place.odb flow/report.tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call write_stamp,$(1),report)
 
 $(call run_dir,$(1))/reports/check_floorplan.txt: $(call run_dir,$(1))/place.odb scripts/check_floorplan.tcl \
-    flow/$(1).cfg.tcl $(SDC_$(1))
-	@echo "$(1)-$(REVISION): checking floorplan and scan"
+    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1))
+	@echo "$(1)$(GRADE_TAG)-$(REVISION): checking floorplan and scan"
 	@$(call stage_env,$(1)) DATABASE=$(call run_dir,$(1))/place.odb $$(call pnr_run,scripts/check_floorplan.tcl,$$@.log) \
 	  > /dev/null 2>&1 || { grep -E '^(PASS|FAIL)|passed|rror' $$@.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $$@.log | tee $$@
 
-runs/$(1)-$(REVISION).%.png: $(call run_dir,$(1))/%.odb flow/picture.tcl flow/$(1).cfg.tcl
-	@echo "$(1)-$(REVISION): drawing $$@"
+runs/$(1)$(GRADE_TAG)-$(REVISION).%.png: $(call run_dir,$(1))/%.odb flow/picture.tcl flow/$(1).cfg.tcl $(GRADE_CFG_$(1))
+	@echo "$(1)$(GRADE_TAG)-$(REVISION): drawing $$@"
 	@$(call stage_env,$(1)) PICTURE=$$@ PICTURE_STAGE=$$* QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl \
 	  > $(call run_dir,$(1))/logs/picture.log 2>&1 || { tail -n 20 $(call run_dir,$(1))/logs/picture.log; exit 1; }
 endef
@@ -118,7 +131,7 @@ $(SLICE_ABSTRACT)/cse_slice.slow.lib: $(call run_dir,cse_slice)/stamps/abstract.
 $(SLICE_ABSTRACT)/cse_slice.lef: $(SLICE_ABSTRACT)/cse_slice.slow.lib
 
 $(call run_dir,cse_slice)/stamps/abstract.sum: $(call run_dir,cse_slice)/final.odb flow/abstract.tcl flow/common.tcl \
-    flow/cse_slice.cfg.tcl $(SDC_cse_slice) FORCE
+    flow/cse_slice.cfg.tcl $(GRADE_CFG_cse_slice) $(SDC_cse_slice) FORCE
 	$(call write_stamp,cse_slice,abstract)
 
 # Test the check on damage
@@ -146,7 +159,7 @@ $(call run_dir,$(1))/final.odb $(call run_dir,$(1))/final.def &: $(call run_dir,
 	$$(call final_layout,$(1))
 
 $(call run_dir,$(1))/final.gds: $(call run_dir,$(1))/final.def flow/gds.py $(GDS_$(1))
-	@echo "$(1)-$(REVISION) gds: running"
+	@echo "$(1)$(GRADE_TAG)-$(REVISION) gds: running"
 	@$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(LEFS_$(1)) \
 	  --gds $(GDS_$(1)) --allow-empty 'fake.*' --out $$@ > $(call run_dir,$(1))/logs/gds.log 2>&1 || \
 	  { tail -n 20 $(call run_dir,$(1))/logs/gds.log; exit 1; }
@@ -162,7 +175,7 @@ $(call run_dir,$(1))/final.v $(call run_dir,$(1))/final.spef &: $(call run_dir,$
 	$$(call run_stage,$(1),extract,,extract)
 
 $(call run_dir,$(1))/stamps/extract.sum: $(call run_dir,$(1))/final.odb flow/extract.tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(VIEWS_$(1)) FORCE
+    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call write_stamp,$(1),route)
 endef
 
@@ -213,13 +226,13 @@ slice-check: $(call run_dir,cse_slice)/reports/check_floorplan.txt
 
 top-check: $(call run_dir,cse_top)/reports/check_floorplan.txt
 
-slice-picture: runs/cse_slice-$(REVISION).place.png
+slice-picture: runs/cse_slice$(GRADE_TAG)-$(REVISION).place.png
 
-top-picture: runs/cse_top-$(REVISION).place.png
+top-picture: runs/cse_top$(GRADE_TAG)-$(REVISION).place.png
 
 place-pictures: slice-picture top-picture
 
-final-pictures: runs/cse_slice-$(REVISION).final.png runs/cse_top-$(REVISION).final.png
+final-pictures: runs/cse_slice$(GRADE_TAG)-$(REVISION).final.png runs/cse_top$(GRADE_TAG)-$(REVISION).final.png
 
 check-floorplan-bad: $(call run_dir,cse_slice)/bad.odb
 	@echo "cse_slice-$(REVISION): checking a damaged floorplan, which must fail"

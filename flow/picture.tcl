@@ -23,6 +23,9 @@ read_def $run_dir/$stage.def
 # Draw the layout
 # Cells smaller than about a pixel are left out of the picture, which sets the resolution.
 source flow/$level.cfg.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "1125"} {
+  source flow/${level}_$::env(GRADE).cfg.tcl
+}
 save_image -resolution $report_picture_resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} $::env(PICTURE)

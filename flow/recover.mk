@@ -8,7 +8,7 @@ $(call run_dir,$(1))/recover.odb $(call run_dir,$(1))/recover.def &: $(call run_
 	$$(call run_stage,$(1),recover,,recover)
 
 $(call run_dir,$(1))/stamps/recover.sum: $(call run_dir,$(1))/eco.odb flow/recover.tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call write_stamp,$(1),$(settings_recover))
 endef
 
@@ -22,7 +22,7 @@ define final_layout
   cmp -s $(call run_dir,$(1))/recover.$$suffix $(call run_dir,$(1))/final.$$suffix || \
     cp $(call run_dir,$(1))/recover.$$suffix $(call run_dir,$(1))/final.$$suffix || exit 1; \
 done
-@echo "$(1)-$(REVISION) $$(grep '^final layout:' $(call run_dir,$(1))/reports/recover_summary.txt)"
+@echo "$(1)$(GRADE_TAG)-$(REVISION) $$(grep '^final layout:' $(call run_dir,$(1))/reports/recover_summary.txt)"
 endef
 
 # Name the targets

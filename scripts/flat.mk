@@ -10,7 +10,8 @@ FLAT_CORNERS ?= slow fast typical
 .PHONY: flat-timing flat-timing-bad
 
 # Arguments: mode, corner, folder, slice parasitics, top parasitics
-flat_env = LEVEL=cse_top REVISION=$(REVISION) RUN_DIR=$(3) FLOW_THREADS=$(THREADS) SDC=constraints/cse_top.flat.$(1).sdc \
+flat_env = LEVEL=cse_top REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$(3) FLOW_THREADS=$(THREADS) \
+  SDC=constraints/cse_top$(GRADE_TAG).flat.$(1).sdc \
   MODE=$(1) CORNER=$(2) FLAT_DIR=$(3) FLAT_SLICE_NETLIST=$(call run_dir,cse_slice)/final.v FLAT_SLICE_SPEF=$(4) \
   FLAT_TOP_NETLIST=$(TOP_RUN_DIR)/final.v FLAT_TOP_SPEF=$(5)
 
@@ -18,12 +19,12 @@ flat_env = LEVEL=cse_top REVISION=$(REVISION) RUN_DIR=$(3) FLOW_THREADS=$(THREAD
 # Arguments: mode, corner, folder, slice parasitics, top parasitics
 define flat_run
 mkdir -p $(3); \
-  echo "cse_top-$(REVISION): flat timing, $(1) mode at the $(2) corner"; \
+  echo "$(CHECK_TOP): flat timing, $(1) mode at the $(2) corner"; \
   start=$$(date +%s); log=$(3)/flat_$(1)_$(2).log; rm -f $$log $(3)/flat_$(1)_$(2).txt $(3)/flat_$(1)_$(2).status; \
   $(call flat_env,$(1),$(2),$(3),$(4),$(5)) $(call pnr_run,scripts/flat_timing.tcl,$$log) > /dev/null 2>&1; \
   echo $$? > $(3)/flat_$(1)_$(2).status; \
   grep -E '^(PASS|FAIL)' $$log; \
-  echo "cse_top-$(REVISION): $(1) mode, $(2) corner done in $$(( $$(date +%s) - start )) s, exit $$(cat $(3)/flat_$(1)_$(2).status)"
+  echo "$(CHECK_TOP): $(1) mode, $(2) corner done in $$(( $$(date +%s) - start )) s, exit $$(cat $(3)/flat_$(1)_$(2).status)"
 endef
 
 # Run every mode at every corner, then judge each run

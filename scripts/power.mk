@@ -36,7 +36,7 @@ $(POWER_DIR)/workload.log: $(POWER_DIR)/files.f tests/power/power_dump.sv $(RTL_
 	@echo "cse_top-$(REVISION): workload run on $(POWER_SLICE_NETLIST) and $(POWER_TOP_NETLIST)"
 	@rm -f $@ $(POWER_DIR)/workload.vcd
 	@/usr/bin/time -o $(POWER_DIR)/workload.time -f '%e s, %M kB' \
-	  $(call sim_run,$<,tb_cse,1) --top power_dump +test=workload +period_ns=0.88889 \
+	  $(call sim_run,$<,tb_cse,1) --top power_dump +test=workload +period_ns=$(CORE_PERIOD_NS_$(GRADE)) \
 	  +power_vcd=$(POWER_DIR)/workload.vcd > $(POWER_DIR)/workload.run.log 2>&1; status=$$?; \
 	  grep -E '^FIGURE (full_load|idle)' $(POWER_DIR)/workload.run.log; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_DIR)/workload.run.log)" != "BENCH PASS" ]; then \
@@ -96,11 +96,11 @@ TRUNK_STAGE ?= cts
 .PHONY: clock-trunk
 clock-trunk:
 	@for level in cse_slice cse_top; do \
-	  folder=$(RUN_ROOT)/$$level-$(REVISION); database=$$folder/$(TRUNK_STAGE).odb; \
+	  folder=$(RUN_ROOT)/$$level$(GRADE_TAG)-$(REVISION); database=$$folder/$(TRUNK_STAGE).odb; \
 	  spef=$$( [ "$(TRUNK_STAGE)" = final ] && echo $$folder/final.spef ); \
 	  test -f $$database || { echo "clock-trunk: $$database is missing"; exit 1; }; \
-	  LEVEL=$$level REVISION=$(REVISION) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
-	    DATABASE=$$database SPEF=$$spef REPORT=$$folder/reports/clock_trunk_$(TRUNK_STAGE).txt \
+	  LEVEL=$$level REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) \
+	    SLICE_ABSTRACT=$(SLICE_ABSTRACT) DATABASE=$$database SPEF=$$spef REPORT=$$folder/reports/clock_trunk_$(TRUNK_STAGE).txt \
 	    $(call pnr_run,scripts/clock_trunk.tcl,$$folder/logs/clock_trunk.log) > /dev/null 2>&1 || \
 	    { tail -n 20 $$folder/logs/clock_trunk.log; exit 1; }; \
 	  sed -n '1,/^$$/p;/^idle power/,/^$$/p' $$folder/reports/clock_trunk_$(TRUNK_STAGE).txt; \
