@@ -135,11 +135,21 @@ puts $out [join $changes \n]
 close $out
 report_step "[llength $changes] cell changes, listed in reports/eco_changes.txt"
 
+# Find nets that repair left without wires
+# Repair can swap the inputs of a gate, which changes no master but takes the wires off the nets it touched.
+set unrouted {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend unrouted $net
+}
+report_step "[llength $unrouted] nets without wires after repair"
+
 # Route the changed nets again
 # The wires of every net on a new or resized cell are taken off, so that the router rebuilds them from the new
 # pins. Without changes the routed layout stays as it is.
-if {[llength $changes] > 0} {
-  set nets {}
+if {[llength $changes] > 0 || [llength $unrouted] > 0} {
+  set nets $unrouted
   foreach inst $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -188,7 +198,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 lappend summary {*}[corner_lines final]
 lappend summary [limit_line final]
-lappend summary "[llength $changes] cell changes, router violations $violations, antenna violations $antennas"
+lappend summary "[llength $changes] cell changes, [llength $unrouted] nets routed again without a cell change, router\
+  violations $violations, antenna violations $antennas"
 report_checks -path_delay max -corner slow -group_path_count $report_path_count -digits 1 \
   > $run_dir/reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $run_dir/reports/eco_hold.rpt
