@@ -4,40 +4,44 @@ source flow/common.tcl
 
 open_stage grid slow 0
 
-# Find the cluster's masters
-set db [ord::get_db]
-set cluster {}
-set tie_kind ""
-foreach row_cells [list $spares_bottom_row $spares_top_row] {
-  set row {}
-  foreach {kind base} $row_cells {
-    set name ${base}_ASAP7_75t_$spares_vt
-    set master [$db findMaster $name]
-    if {$master eq "NULL" || [string match *xp* $base]} {
-      error "spares: $name is not a master the cluster can use"
+# Find a cluster's masters and measure it
+proc read_cluster {row_lists} {
+  global db spares_vt
+  set cluster {}
+  set tie_kind ""
+  foreach row_cells $row_lists {
+    set row {}
+    foreach {kind base} $row_cells {
+      set name ${base}_ASAP7_75t_$spares_vt
+      set master [$db findMaster $name]
+      if {$master eq "NULL" || [string match *xp* $base]} {
+        error "spares: $name is not a master the cluster can use"
+      }
+      if {[string match TIE* $base]} {
+        set tie_kind $kind
+      }
+      lappend row [list $kind $master]
     }
-    if {[string match TIE* $base]} {
-      set tie_kind $kind
-    }
-    lappend row [list $kind $master]
+    lappend cluster $row
   }
-  lappend cluster $row
-}
-if {$tie_kind eq ""} {
-  error "spares: the cluster holds no tie cell"
+  if {$tie_kind eq ""} {
+    error "spares: the cluster holds no tie cell"
+  }
+  set cluster_width 0
+  foreach row $cluster {
+    set width 0
+    foreach cell $row {
+      incr width [[lindex $cell 1] getWidth]
+    }
+    set cluster_width [expr {max($cluster_width, $width)}]
+  }
+  return [list $cluster $tie_kind $cluster_width]
 }
 
-# Measure the cluster
+set db [ord::get_db]
 set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
-set cluster_width 0
-foreach row $cluster {
-  set width 0
-  foreach cell $row {
-    incr width [[lindex $cell 1] getWidth]
-  }
-  set cluster_width [expr {max($cluster_width, $width)}]
-}
+lassign [read_cluster [list $spares_bottom_row $spares_top_row]] cluster tie_kind cluster_width
 set cluster_rows [llength $cluster]
 report_step [format "cluster of %d cells in %d rows, %.3f um wide" [llength [concat {*}$cluster]] $cluster_rows \
   [microns $cluster_width]]
@@ -166,77 +170,120 @@ report_step [format "grid of %d by %d points at a pitch of %.3f by %.3f um" [lle
   $pitch_x $pitch_y]
 
 # Place each cluster at the nearest legal spot to its grid point
-# A point with no legal spot within the search window gets no cluster.
-set placed {}
-set skipped 0
-set row_index 0
-foreach gy $grid_y {
-  set column_index 0
-  foreach gx $grid_x {
-    set best ""
-    foreach y $heights {
-      set center_y [expr {$y + $cluster_rows * $row_height / 2}]
-      if {abs($center_y - $gy) > [dbu $search_y]} continue
-      set spans [free_spans $y]
-      for {set i 1} {$i < $cluster_rows} {incr i} {
-        set next [expr {$y + $i * $row_height}]
-        set spans [expr {[dict exists $rows $next] ? [common_spans $spans [free_spans $next]] : {}}]
+# A point with no legal spot within the search window gets no cluster. Clusters are named by their grid column and
+# row, counted from first_row.
+proc place_clusters {cluster tie_kind cluster_width grid_x grid_y search_x search_y first_row} {
+  global rows heights obstacles row_height
+  set cluster_rows [llength $cluster]
+  set placed {}
+  set skipped 0
+  set row_index $first_row
+  foreach gy $grid_y {
+    set column_index 0
+    foreach gx $grid_x {
+      set best ""
+      foreach y $heights {
+        set center_y [expr {$y + $cluster_rows * $row_height / 2}]
+        if {abs($center_y - $gy) > [dbu $search_y]} continue
+        set spans [free_spans $y]
+        for {set i 1} {$i < $cluster_rows} {incr i} {
+          set next [expr {$y + $i * $row_height}]
+          set spans [expr {[dict exists $rows $next] ? [common_spans $spans [free_spans $next]] : {}}]
+        }
+        set x [nearest_x $spans [expr {$gx - $cluster_width / 2}] $cluster_width]
+        if {$x eq "" || abs($x + $cluster_width / 2 - $gx) > [dbu $search_x]} continue
+        set cost [expr {abs($x + $cluster_width / 2 - $gx) + abs($center_y - $gy)}]
+        if {$best eq "" || $cost < [lindex $best 2]} {
+          set best [list $x $y $cost]
+        }
       }
-      set x [nearest_x $spans [expr {$gx - $cluster_width / 2}] $cluster_width]
-      if {$x eq "" || abs($x + $cluster_width / 2 - $gx) > [dbu $search_x]} continue
-      set cost [expr {abs($x + $cluster_width / 2 - $gx) + abs($center_y - $gy)}]
-      if {$best eq "" || $cost < [lindex $best 2]} {
-        set best [list $x $y $cost]
+      if {$best eq ""} {
+        incr skipped
+        incr column_index
+        continue
       }
-    }
-    if {$best eq ""} {
-      incr skipped
+      lassign $best x0 y0
+
+      # Place the cluster's rows in the rows' own orientation
+      set prefix spare_${column_index}_${row_index}
+      set cells {}
+      for {set offset 0} {$offset < $cluster_rows} {incr offset} {
+        set y [expr {$y0 + $offset * $row_height}]
+        set orientation [lindex [dict get $rows $y] 0 2]
+        set x $x0
+        foreach cell [lindex $cluster $offset] {
+          lassign $cell kind master
+          set inst [odb::dbInst_create [block] $master ${prefix}_$kind]
+          $inst setOrient $orientation
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          incr x [$master getWidth]
+          lappend cells $inst
+          if {$kind eq $tie_kind} {
+            set tie $inst
+          }
+        }
+      }
+
+      # Tie every input to the cluster's tie cell and leave the outputs open
+      set tie_net [odb::dbNet_create [block] ${prefix}_low]
+      foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] || ($inst eq $tie && [$iterm isOutputSignal])} {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      lappend obstacles [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $cluster_rows * $row_height}]]
+      lappend placed [list $prefix $cells]
       incr column_index
-      continue
     }
-    lassign $best x0 y0
-
-    # Place the cluster's rows in the rows' own orientation
-    set prefix spare_${column_index}_${row_index}
-    set cells {}
-    for {set offset 0} {$offset < $cluster_rows} {incr offset} {
-      set y [expr {$y0 + $offset * $row_height}]
-      set orientation [lindex [dict get $rows $y] 0 2]
-      set x $x0
-      foreach cell [lindex $cluster $offset] {
-        lassign $cell kind master
-        set inst [odb::dbInst_create [block] $master ${prefix}_$kind]
-        $inst setOrient $orientation
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr x [$master getWidth]
-        lappend cells $inst
-        if {$kind eq $tie_kind} {
-          set tie $inst
-        }
-      }
-    }
-
-    # Tie every input to the cluster's tie cell and leave the outputs open
-    set tie_net [odb::dbNet_create [block] ${prefix}_low]
-    foreach inst $cells {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] || ($inst eq $tie && [$iterm isOutputSignal])} {
-          $iterm connect $tie_net
-        }
-      }
-    }
-    lappend obstacles [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $cluster_rows * $row_height}]]
-    lappend placed [list $prefix $cells]
-    incr column_index
+    incr row_index
   }
-  incr row_index
+  return [list $placed $skipped]
 }
-global_connect
+
+lassign [place_clusters $cluster $tie_kind $cluster_width $grid_x $grid_y $search_x $search_y 0] placed skipped
 report_step "placed [llength $placed] clusters, $skipped grid points without a legal spot"
 if {[llength $placed] == 0} {
   error "spares: no cluster found a legal spot"
 }
+set points [expr {[llength $grid_x] * [llength $grid_y]}]
+
+# Place the smaller clusters along the update-port strips
+# The strips are the rows between the core's edges and the blocks, and their clusters sit on one grid row along the
+# middle of each strip. They take the grid's row numbers after its last row, the south strip first.
+set strip_placed {}
+set strip_summary {}
+if {[info exists spares_strip_pitch]} {
+  lassign [read_cluster [list $spares_strip_bottom_row $spares_strip_top_row]] strip_cluster strip_tie_kind \
+    strip_width
+  set south [$core yMax]
+  set north [$core yMin]
+  foreach inst [find_blocks *] {
+    set south [expr {min($south, [[$inst getBBox] yMin])}]
+    set north [expr {max($north, [[$inst getBBox] yMax])}]
+  }
+  set strip_y [list [expr {([$core yMin] + $south) / 2}] [expr {($north + [$core yMax]) / 2}]]
+  set strip_x {}
+  for {set x [dbu $spares_strip_origin]} {$x <= [$core xMax]} {incr x [dbu $spares_strip_pitch]} {
+    if {$x >= [$core xMin]} {
+      lappend strip_x $x
+    }
+  }
+  report_step [format "strip cluster of %d cells in %d rows, %.3f um wide, %d points along each strip" \
+    [llength [concat {*}$strip_cluster]] [llength $strip_cluster] [microns $strip_width] [llength $strip_x]]
+  lassign [place_clusters $strip_cluster $strip_tie_kind $strip_width $strip_x $strip_y {*}$spares_strip_search \
+    [llength $grid_y]] strip_placed strip_skipped
+  report_step "placed [llength $strip_placed] strip clusters, $strip_skipped strip points without a legal spot"
+  incr points [expr {[llength $strip_y] * [llength $strip_x]}]
+  lappend strip_summary [format "strip clusters %d of %d points, pitch %.3f um, origin %.3f um, search %.3f by\
+    %.3f um, strips centered at y = %.3f and %.3f um" [llength $strip_placed] \
+    [expr {[llength $strip_y] * [llength $strip_x]}] $spares_strip_pitch $spares_strip_origin {*}$spares_strip_search \
+    {*}[lmap y $strip_y {microns $y}]]
+}
+lappend placed {*}$strip_placed
+global_connect
 
 # Find the cluster centers
 set centers {}
@@ -308,8 +355,7 @@ foreach entry $placed {
   }
 }
 set summary {}
-lappend summary [format "clusters %d of %d grid points, %d cells" [llength $placed] \
-  [expr {[llength $grid_x] * [llength $grid_y]}] $spare_count]
+lappend summary [format "clusters %d of %d grid points, %d cells" [llength $placed] $points $spare_count]
 dict for {name count} $kinds {
   lappend summary [format "  %-22s %d" $name $count]
 }
@@ -317,6 +363,7 @@ lappend summary [format "area %.2f um2, %.2f%% of %.1f um2 of standard cells bef
   included)" $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 lappend summary [format "pitch %.3f by %.3f um, origin %.3f %.3f um, search %.3f by %.3f um" $pitch_x $pitch_y \
   $origin_x $origin_y $search_x $search_y]
+lappend summary {*}$strip_summary
 foreach {key label} [list band "rows in the $spares_reach_scope" all "all rows"] {
   lassign [dict get $worst $key] distance point
   lappend summary [format "worst distance from %s to the nearest cluster %.2f um at (%.2f, %.2f) um" $label \
