@@ -53,6 +53,12 @@ result [expr {$cells > 0 && $slvt_pct <= $slvt_max_pct && [llength $unknown] == 
     [dict get $vt_counts SL] $cells $slvt_pct $slvt_max_pct [dict get $vt_counts L] [dict get $vt_counts R] \
     $physical $spares [expr {[llength $unknown] ? ", no Vt for [lrange [lsort -unique $unknown] 0 4]" : ""}]]
 
+# Hold a grade's own SLVT budget, where it sets one
+if {[info exists check_slvt_budget]} {
+  result [expr {$cells > 0 && $slvt_pct <= $check_slvt_budget}] "slvt budget" \
+    [format "SLVT %.1f%% of cells, at most %.0f%% in the %s MHz grade" $slvt_pct $check_slvt_budget $grade]
+}
+
 # Find a gate held open by a tie cell
 proc enable_tied {gate} {
   set net [[$gate findITerm ENA] getNet]
