@@ -3,9 +3,10 @@
 # The 1.125 GHz grade keeps its released constraints. These differ from them only in the core period and in the
 # budgets that follow from it, derived in doc/plan.rst (section "1.2 GHz grade").
 set core_period 833.33
-# The top's update inputs take 417.25 ps outside, and its strip buffer 25 ps more; its upd*_ready budget is 375 ps,
-# and the strip takes 20 ps of what is left.
-set update_input_budget 442.25
+# The top's update inputs take 417.25 ps outside and its strip buffer 25 ps more. The slices' clocks may reach their
+# registers up to 10 ps ahead of the top's at the slow corner, which the update inputs also give up. The top's
+# upd*_ready budget is 375 ps, and the strip takes 20 ps of what is left.
+set update_input_budget 452.25
 set update_ready_budget 395
 
 # Core clock

@@ -35,7 +35,7 @@ model = ["models/macros/fakeram7_64x256.v"]
 # Slice port budgets of the grade, derived in the plan
 [[timing.port]]
 name = ["upd_valid", "upd_index*", "upd_bytes*", "upd_packets*"]
-input_ns = [0.0, 0.44225]
+input_ns = [0.0, 0.45225]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
