@@ -55,17 +55,20 @@ early: slice-place
 
 check-floorplan: slice-check check-floorplan-bad
 
-# Sign off both revisions at both levels from a clean checkout
-# Each revision signs off its slice first, since the top's check of its levels needs the slice's passing run. The
-# base-layer top follows (the release 1.0 configuration path with the spare field), then its metal-only ECO, which is
-# signed off as cse_top-REV-eco1. The project's own checks then run on the final databases of the slice and of both
-# tops, and last the two revisions' outlines and pins are compared. With make -j2 the two revisions run side by side,
-# each in order, and each sign-off run takes SIGNOFF_CORES.
+# Sign off both grades, both revisions and both levels from a clean checkout
+# Each revision signs off its slice first, since the top's check of its levels needs the slice's passing run. In the
+# 1.125 GHz grade the base-layer top follows (the release 1.0 configuration path with the spare field), then its
+# metal-only ECO, which is signed off as cse_top-REV-eco1. The 1.2 GHz grade's top is built from the fixed RTL and
+# signed off as cse_top_1200-REV. The project's own checks run on the final databases beside the top sign-offs. Last,
+# the revisions' outlines and pins are compared within each grade and between the grades, and the 1.125 GHz views are
+# compared with release 1.1's sums. With make -j2 two revisions run side by side, each in order, so no more than two
+# top sign-offs run at once, and each sign-off run takes SIGNOFF_CORES.
 SIGNOFF_RECORD ?=
 SIGNOFF_CORES ?= 7
+SIGNOFF_GRADES ?= 1125 1200
 ECO_TOP = cse_top-$(REVISION)-eco1
 
-# SIGNOFF_RELEASE=--release judges the released configurations, the slices and the ECO'd tops, with the release
+# SIGNOFF_RELEASE=--release judges the released configurations, the slices and the final tops, with the release
 # bars. The base-layer tops keep the known fault on the pending list, so they are judged with the normal bars.
 SIGNOFF_RELEASE ?=
 
@@ -75,21 +78,30 @@ ifneq ($(SIGNOFF_RECORD),)
 .NOTPARALLEL: signoff
 endif
 
-.PHONY: signoff-base signoff-varlen signoff-revision
-signoff: signoff-base signoff-varlen
-	$(MAKE) compare-pins compare-pins-bad
+SIGNOFF_RUNS = $(foreach grade,$(SIGNOFF_GRADES),signoff-$(grade)-base signoff-$(grade)-varlen)
+.PHONY: signoff signoff-revision $(SIGNOFF_RUNS)
+signoff: $(SIGNOFF_RUNS)
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) GRADE=$$grade compare-pins || status=1; done; \
+	$(MAKE) compare-pins-bad || status=1; \
+	if [ "$(SIGNOFF_GRADES)" = "1125 1200" ]; then $(MAKE) compare-pins-grades || status=1; fi; \
+	case " $(SIGNOFF_GRADES) " in *" 1125 "*) $(MAKE) check-release-sums check-release-sums-bad || status=1;; esac; \
+	exit $$status
 
-signoff-base signoff-varlen:
-	$(MAKE) -j1 signoff-revision REVISION=$(@:signoff-%=%)
+$(SIGNOFF_RUNS):
+	$(MAKE) -j1 signoff-revision GRADE=$(word 2,$(subst -, ,$@)) REVISION=$(word 3,$(subst -, ,$@))
 
 # A failed sign-off or check does not stop the steps after it, so that every figure is measured, and the target
 # fails at its end. The base-layer top's sign-off is open on the rows of signoff/pending, and exits 0 then. The
-# project's checks run beside the two top sign-offs, with their output kept in CHECKS_LOG and shown at the end.
-CHECKS_LOG = build/checks-$(REVISION).log
+# project's checks run beside the top sign-offs, with their output kept in CHECKS_LOG and shown at the end.
+CHECKS_LOG = build/checks$(GRADE_TAG)-$(REVISION).log
+SLICE_CONFIG = signoff/cse_slice$(GRADE_TAG).toml
 
+ifeq ($(GRADE),1125)
 signoff-revision: synth-slice slice-gds slice-abstract
 	@failed=""; \
-	$(SIGNOFF) run signoff/cse_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	$(SIGNOFF) run $(SLICE_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	  $(SIGNOFF_RELEASE) || failed="$$failed cse_slice-$(REVISION)"; \
 	$(MAKE) synth-top top-gds synth-top-eco1 top-eco1 top-eco1-bad slice-extract top-extract || exit 1; \
 	{ status=0; \
@@ -102,9 +114,28 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	$(SIGNOFF) run signoff/cse_top-eco1.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	  $(SIGNOFF_RELEASE) || failed="$$failed $(ECO_TOP)"; \
 	wait $$checks || failed="$$failed checks-$(REVISION)"; \
+	$(MAKE) check-bounds check-bounds-bad CHECK_TOP=$(ECO_TOP) >> $(CHECKS_LOG) 2>&1 || failed="$$failed bounds-$(REVISION)"; \
 	cat $(CHECKS_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(REVISION) passed at both levels and on the ECO'd top with the project's checks"
+else
+signoff-revision: synth-slice slice-gds slice-abstract
+	@failed=""; \
+	$(SIGNOFF) run $(SLICE_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF_RELEASE) || failed="$$failed cse_slice$(GRADE_TAG)-$(REVISION)"; \
+	$(MAKE) synth-top top-gds slice-extract top-extract || exit 1; \
+	{ status=0; \
+	  $(MAKE) -k checks check-spares check-spares-bad check-spares-strips-bad slice-utilization recover-bad flat-timing \
+	    flat-timing-bad idle-power idle-power-bad hold-buffers CHECK_STAGE=final || status=1; \
+	  exit $$status; } > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/cse_top$(GRADE_TAG).toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF_RELEASE) || failed="$$failed cse_top$(GRADE_TAG)-$(REVISION)"; \
+	wait $$checks || failed="$$failed checks$(GRADE_TAG)-$(REVISION)"; \
+	$(MAKE) check-bounds check-bounds-bad >> $(CHECKS_LOG) 2>&1 || failed="$$failed bounds$(GRADE_TAG)-$(REVISION)"; \
+	cat $(CHECKS_LOG); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(GRADE_TAG:_%=%)-$(REVISION) passed at both levels with the project's checks"
+endif
 
 # Continuous integration
 # Bench, mutants and coverage on both levels, the top's on its fixed RTL, the bench in the four-state simulator with
@@ -174,11 +205,11 @@ cells_env = $(call stage_env,$(1)) FLOW_THREADS=$(THREADS)
 # Arguments: level, database, folder
 define cells_check
 	@test -f $(2) || { echo "check-cells: $(2) is missing"; exit 1; }
-	@echo "$(1)-$(REVISION): checking cells, clock gates and layers of $(2)"
+	@echo "$(1)$(GRADE_TAG)-$(REVISION): checking cells, clock gates and layers of $(2)"
 	@mkdir -p $(3)/reports; log=$(3)/reports/check_cells.log; \
 	  $(call cells_env,$(1)) DATABASE=$(2) $(call pnr_run,scripts/check_cells.tcl,$$log) > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $$log | tee $(3)/reports/check_cells.txt; \
-	  [ $$status -eq 0 ] || { grep -i 'error' $$log; echo "$(1)-$(REVISION): cell check failed"; exit 1; }
+	  [ $$status -eq 0 ] || { grep -i 'error' $$log; echo "$(1)$(GRADE_TAG)-$(REVISION): cell check failed"; exit 1; }
 endef
 
 check-cells: check-cells-slice check-cells-top
@@ -191,7 +222,7 @@ check-cells-top:
 
 # Damage the slice's cell mix, clock gating and layers
 check-cells-bad:
-	@echo "cse_slice-$(REVISION): checking a damaged database, which must fail"
+	@echo "cse_slice$(GRADE_TAG)-$(REVISION): checking a damaged database, which must fail"
 	@$(call cells_env,cse_slice) $(call pnr_run,tests/cases/cells_bad.tcl,$(call run_dir,cse_slice)/logs/cells_bad.log) \
 	  > /dev/null 2>&1 || { tail -n 20 $(call run_dir,cse_slice)/logs/cells_bad.log; exit 1; }
 	@grep '^cells-bad:' $(call run_dir,cse_slice)/logs/cells_bad.log
@@ -206,7 +237,7 @@ check-cells-bad:
 # Raise the recovery's setup margin above the layout's, which its check must fail
 .PHONY: recover-bad
 recover-bad: $(call run_dir,cse_slice)/eco.odb tests/cases/recover_bad.tcl
-	@echo "cse_slice-$(REVISION): recovery with a margin above the layout's, which must fail"
+	@echo "cse_slice$(GRADE_TAG)-$(REVISION): recovery with a margin above the layout's, which must fail"
 	@folder=$(call run_dir,cse_slice)/recover_bad; mkdir -p $$folder/logs; \
 	  $(call stage_env,cse_slice) RUN_DIR=$$folder RECOVER_INPUT=$< RECOVER_CASE=tests/cases/recover_bad.tcl \
 	    $(call pnr_run,flow/recover.tcl,$$folder/logs/recover.log) > /dev/null 2>&1 || \
@@ -260,7 +291,7 @@ scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice: folder = $(CHECK_DIR)/scan-slice
 scan-shift-slice: $(CHECK_DIR)/cells.v
-	@echo "cse_slice-$(REVISION): shifting every scan chain of $(SLICE_CHECK_NETLIST)"
+	@echo "cse_slice$(GRADE_TAG)-$(REVISION): shifting every scan chain of $(SLICE_CHECK_NETLIST)"
 	@mkdir -p $(folder)
 	@python3 scripts/scan_chains.py --netlist $(SLICE_CHECK_NETLIST) --report $(SLICE_CHAINS) \
 	  --out $(folder)/scan_chains.svh
@@ -270,7 +301,7 @@ scan-shift-slice: $(CHECK_DIR)/cells.v
 # The top's chains 0 to 31 run through the slice netlists
 scan-shift-top: folder = $(CHECK_DIR)/scan-top
 scan-shift-top: $(CHECK_DIR)/cells.v
-	@echo "cse_top-$(REVISION): shifting every scan chain of $(TOP_CHECK_NETLIST) with the slice netlists"
+	@echo "cse_top$(GRADE_TAG)-$(REVISION): shifting every scan chain of $(TOP_CHECK_NETLIST) with the slice netlists"
 	@mkdir -p $(folder)
 	@python3 scripts/scan_chains.py --netlist $(TOP_CHECK_NETLIST) --report $(TOP_CHAINS) \
 	  --block-netlist $(SLICE_CHECK_NETLIST) --block-report $(SLICE_CHAINS) --out $(folder)/scan_chains.svh
@@ -280,7 +311,7 @@ scan-shift-top: $(CHECK_DIR)/cells.v
 # Cut chain 2 of the slice and expect the chains of the intact netlist
 scan-shift-bad: folder = $(CHECK_DIR)/scan-bad
 scan-shift-bad: $(CHECK_DIR)/cells.v
-	@echo "cse_slice-$(REVISION): shifting a netlist with chain 2 cut, which must fail"
+	@echo "cse_slice$(GRADE_TAG)-$(REVISION): shifting a netlist with chain 2 cut, which must fail"
 	@mkdir -p $(folder)
 	@python3 scripts/scan_chains.py --netlist $(SLICE_CHECK_NETLIST) --report $(SLICE_CHAINS) \
 	  --out $(folder)/scan_chains.svh > $(folder)/chains.log
@@ -293,31 +324,58 @@ reset-x: reset-x-rtl reset-x-slice reset-x-chip
 
 reset-x-rtl: folder = $(CHECK_DIR)/reset-rtl
 reset-x-rtl:
-	@echo "cse_top-$(REVISION): four-state reset of the RTL"
+	@echo "cse_top$(GRADE_TAG)-$(REVISION): four-state reset of the RTL"
 	@mkdir -p $(folder)
 	@{ $(RTL_CHECK_FILES); echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
 	$(call check_sim,reset-x-rtl,$(folder),reset_x_tb,RESET X PASS)
 
 reset-x-slice: folder = $(CHECK_DIR)/reset-slice
 reset-x-slice: $(CHECK_DIR)/cells.v
-	@echo "cse_slice-$(REVISION): four-state reset of $(SLICE_CHECK_NETLIST)"
+	@echo "cse_slice$(GRADE_TAG)-$(REVISION): four-state reset of $(SLICE_CHECK_NETLIST)"
 	$(call netlist_files,$(folder),+define+RESET_SLICE,$(SLICE_CHECK_NETLIST),tests/reset/reset_x_tb.sv)
 	$(call check_sim,reset-x-slice,$(folder),reset_x_tb,RESET X PASS)
 
 reset-x-chip: folder = $(CHECK_DIR)/reset-chip
 reset-x-chip: $(CHECK_DIR)/cells.v
-	@echo "cse_top-$(REVISION): four-state reset of $(TOP_CHECK_NETLIST) with the slice netlists"
+	@echo "cse_top$(GRADE_TAG)-$(REVISION): four-state reset of $(TOP_CHECK_NETLIST) with the slice netlists"
 	$(call netlist_files,$(folder),,$(TOP_NETLISTS),tests/reset/reset_x_tb.sv)
 	$(call check_sim,reset-x-chip,$(folder),reset_x_tb,RESET X PASS)
 
 # Remove the reset of the staging drain_valid in a copy of the RTL
 reset-x-bad: folder = $(CHECK_DIR)/reset-bad
 reset-x-bad:
-	@echo "cse_top-$(REVISION): four-state reset of RTL without one reset, which must fail"
+	@echo "cse_top$(GRADE_TAG)-$(REVISION): four-state reset of RTL without one reset, which must fail"
 	@mkdir -p $(folder)
 	@python3 tests/cases/reset_x_bad.py rtl $(folder)/rtl
 	@{ $(RTL_CHECK_FILES) | sed 's#^rtl/#$(folder)/rtl/#'; echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
 	$(call check_sim_bad,reset-x-bad,$(folder),reset_x_tb,RESET X PASS,^FAIL u_slice0.drain_valid:)
+
+# Reset and crossing bounds of the top, as its sign-off read them
+# Each grade's damaged copy carries the other grade's bound, which must fail.
+CORE_PERIOD_PS_1125 = 888.89
+CORE_PERIOD_PS_1200 = 833.33
+WRONG_BOUND_1125 = 0.833000
+WRONG_BOUND_1200 = 0.888000
+BOUNDS_SDC = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(SIGNOFF_OUT)/$(CHECK_TOP)/timing/$(mode)/$(corner)/effective.sdc))
+BOUNDS_BAD_DIR = $(CHECK_DIR)/bounds-bad
+
+.PHONY: check-bounds check-bounds-bad
+check-bounds:
+	@python3 scripts/check_bounds.py --core-period-ps $(CORE_PERIOD_PS_$(GRADE)) $(BOUNDS_SDC)
+
+check-bounds-bad:
+	@mkdir -p $(BOUNDS_BAD_DIR)
+	@sdc=$(firstword $(BOUNDS_SDC)); test -f $$sdc || { echo "check-bounds-bad: $$sdc is missing"; exit 1; }; \
+	  awk -v wrong=$(WRONG_BOUND_$(GRADE)) 'BEGIN {inside = 0} /^set_max_delay/ {inside = 1; export = 0} \
+	    inside && /get_ports \{rst_export_n\}/ {export = 1} \
+	    inside && !/\\$$/ {inside = 0; if (!export) sub(/[0-9.]+$$/, wrong)} {print}' $$sdc > $(BOUNDS_BAD_DIR)/effective.sdc; \
+	  if python3 scripts/check_bounds.py --core-period-ps $(CORE_PERIOD_PS_$(GRADE)) $(BOUNDS_BAD_DIR)/effective.sdc \
+	    > $(BOUNDS_BAD_DIR)/check.log; then cat $(BOUNDS_BAD_DIR)/check.log; \
+	    echo "check-bounds-bad: bounds of $(WRONG_BOUND_$(GRADE)) ns passed"; exit 1; fi; \
+	  grep '^FAIL' $(BOUNDS_BAD_DIR)/check.log; \
+	  [ "$$(grep -c "^FAIL .* is $$(echo '$(WRONG_BOUND_$(GRADE))' | awk '{printf "%.0f", $$1 * 1000}') ps" $(BOUNDS_BAD_DIR)/check.log)" -eq 4 ] || \
+	    { echo "check-bounds-bad: the check did not fail on the four core bounds"; exit 1; }; \
+	  echo "check-bounds-bad: the copy with $(WRONG_BOUND_$(GRADE)) ns bounds failed as it must"
 
 # Hold buffers by path class
 .PHONY: hold-buffers

@@ -8,7 +8,7 @@ COMPARE_SECOND = $(word 2,$(COMPARE_REVISIONS))
 
 # Name a level's DEF in one revision
 # COMPARE_ROOT_<revision> reads that revision's build folders from elsewhere, for example a copy.
-compare_def = $(or $(COMPARE_ROOT_$(2)),$(RUN_ROOT))/$(1)-$(2)/$(COMPARE_STAGE).def
+compare_def = $(or $(COMPARE_ROOT_$(2)),$(RUN_ROOT))/$(1)$(GRADE_TAG)-$(2)/$(COMPARE_STAGE).def
 
 # Print a comparison's verdicts, with the first ten differing pins
 # Arguments: output file
@@ -24,13 +24,13 @@ compare-pins:
 	@failed=0; \
 	for level in cse_slice cse_top; do \
 	  first=$(call compare_def,$${level},$(COMPARE_FIRST)); second=$(call compare_def,$${level},$(COMPARE_SECOND)); \
-	  out=$(COMPARE_DIR)/$${level}-$(COMPARE_STAGE)-$(COMPARE_FIRST)-$(COMPARE_SECOND).txt; \
+	  out=$(COMPARE_DIR)/$${level}$(GRADE_TAG)-$(COMPARE_STAGE)-$(COMPARE_FIRST)-$(COMPARE_SECOND).txt; \
 	  echo "$$level: comparing the outline and pins of $$first and $$second"; \
 	  python3 scripts/compare_pins.py --names $(COMPARE_REVISIONS) $$first $$second > $$out 2>&1; status=$$?; \
 	  $(call compare_lines,$$out); \
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $$out || [ "$$(grep -c '^PASS' $$out)" -ne 2 ]; then \
-	    echo "compare-pins: $$level differs or was not read, see $$out"; failed=1; \
-	  else echo "compare-pins: $$level has the same outline and pins in $(COMPARE_FIRST) and $(COMPARE_SECOND)"; fi; \
+	    echo "compare-pins: $$level$(GRADE_TAG) differs or was not read, see $$out"; failed=1; \
+	  else echo "compare-pins: $$level$(GRADE_TAG) has the same outline and pins in $(COMPARE_FIRST) and $(COMPARE_SECOND)"; fi; \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -86,20 +86,35 @@ release-floorplans: $(RELEASE_DIR)/src/Makefile
 	  > $(RELEASE_RUN)/build-$(REVISION).log 2>&1 || \
 	  { tail -n 20 $(RELEASE_RUN)/build-$(REVISION).log; echo "compare-pins-eco: the release 1.0 build failed"; exit 1; }
 
-# Arguments: label, first name, second name, first DEF, second DEF
+# Arguments: label, first name, second name, first DEF, second DEF, level, target
 define compare_pair
-	echo "cse_top: comparing the outline and pins of $(4) ($(2)) and $(5) ($(3))"; \
-	  out=$(COMPARE_DIR)/cse_top-$(1).txt; \
+	echo "$(6): comparing the outline and pins of $(4) ($(2)) and $(5) ($(3))"; \
+	  out=$(COMPARE_DIR)/$(6)-$(1).txt; \
 	  python3 scripts/compare_pins.py --names $(2) $(3) $(4) $(5) > $$out 2>&1; status=$$?; \
 	  $(call compare_lines,$$out); \
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $$out || [ "$$(grep -c '^PASS' $$out)" -ne 2 ]; then \
-	    echo "compare-pins-eco: $(2) and $(3) differ or were not read, see $$out"; failed=1; \
-	  else echo "compare-pins-eco: $(2) and $(3) have the same outline and pins"; fi
+	    echo "$(7): $(6) $(2) and $(3) differ or were not read, see $$out"; failed=1; \
+	  else echo "$(7): $(6) $(2) and $(3) have the same outline and pins"; fi
 endef
 
 compare-pins-eco: release-floorplans
 	@mkdir -p $(COMPARE_DIR)
 	@failed=0; \
-	$(call compare_pair,$(REVISION)-eco1-base-layers,eco1,base-layers,$(ECO_TOP_DEF),$(RUN_ROOT)/cse_top-$(REVISION)/final.def); \
-	$(call compare_pair,$(REVISION)-eco1-release-1.0,eco1,release-1.0,$(ECO_TOP_DEF),$(RELEASE_DIR)/cse_top-$(REVISION)/grid.def); \
+	$(call compare_pair,$(REVISION)-eco1-base-layers,eco1,base-layers,$(ECO_TOP_DEF),$(RUN_ROOT)/cse_top-$(REVISION)/final.def,cse_top,compare-pins-eco); \
+	$(call compare_pair,$(REVISION)-eco1-release-1.0,eco1,release-1.0,$(ECO_TOP_DEF),$(RELEASE_DIR)/cse_top-$(REVISION)/grid.def,cse_top,compare-pins-eco); \
+	[ $$failed -eq 0 ]
+
+# Compare the 1.2 GHz grade with the released 1.125 GHz one
+# Each level of each revision must keep the released outline and pins: the slice against cse_slice-REV and the top
+# against the ECO'd top cse_top-REV-eco1.
+.PHONY: compare-pins-grades
+compare-pins-grades:
+	@mkdir -p $(COMPARE_DIR)
+	@failed=0; \
+	for revision in $(COMPARE_REVISIONS); do \
+	  $(call compare_pair,grades-$$revision,1200,1125,$(RUN_ROOT)/cse_slice_1200-$$revision/final.def,\
+	    $(RUN_ROOT)/cse_slice-$$revision/final.def,cse_slice,compare-pins-grades); \
+	  $(call compare_pair,grades-$$revision,1200,1125,$(RUN_ROOT)/cse_top_1200-$$revision/final.def,\
+	    $(RUN_ROOT)/cse_top-$$revision-eco1/final.def,cse_top,compare-pins-grades); \
+	done; \
 	[ $$failed -eq 0 ]

@@ -1,17 +1,20 @@
 # Hand-off to the chip team
 
-HANDOFF_DIR ?= $(RUN_ROOT)/handoff-$(REVISION)
+HANDOFF_DIR ?= $(RUN_ROOT)/handoff$(GRADE_TAG)-$(REVISION)
 HANDOFF_WORK = $(HANDOFF_DIR)-work
 HANDOFF_BAD_DIR = $(HANDOFF_DIR)-bad
-HANDOFF_ABSTRACT = $(RUN_ROOT)/cse_slice-$(REVISION)/abstract
+HANDOFF_ABSTRACT = $(call run_dir,cse_slice)/abstract
 HANDOFF_LEVELS := cse_slice cse_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-# The released top is the ECO'd one, on the base layers of the spares' slices
-HANDOFF_TOP ?= cse_top-$(REVISION)-eco1
+# The 1.125 GHz grade's released top is the ECO'd one, on the base layers of the spares' slices. The 1.2 GHz grade's
+# top has no ECO.
+HANDOFF_TOP ?= $(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1)
+HANDOFF_GRADE_1125 = 1.125 GHz (core clock 888.89 ps)
+HANDOFF_GRADE_1200 = 1.2 GHz (core clock 833.33 ps)
 
 # Arguments: level
-handoff_folder = $(if $(filter cse_top,$(1)),$(HANDOFF_TOP),$(1)-$(REVISION))
+handoff_folder = $(if $(filter cse_top,$(1)),$(HANDOFF_TOP),$(1)$(GRADE_TAG)-$(REVISION))
 HANDOFF_PAIRS = $(foreach level,$(HANDOFF_LEVELS),$(level):$(call handoff_folder,$(level)))
 
 # Arguments: root, level
@@ -21,8 +24,8 @@ handoff_level_dir = $(1)/$(call handoff_folder,$(2))
 # Arguments: root
 define handoff_inputs
 $(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.def final.gds final.v final.spef,$(call handoff_level_dir,$(1),$(level))/$(file))) \
-$(foreach view,cse_slice.lef $(foreach corner,$(HANDOFF_CORNERS),cse_slice.$(corner).lib),$(1)/cse_slice-$(REVISION)/abstract/$(view)) \
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc))
+$(foreach view,cse_slice.lef $(foreach corner,$(HANDOFF_CORNERS),cse_slice.$(corner).lib),$(1)/cse_slice$(GRADE_TAG)-$(REVISION)/abstract/$(view)) \
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)$(GRADE_TAG).$(mode).sdc))
 endef
 
 # Each file must not be older than the one it was made from
@@ -31,9 +34,9 @@ define handoff_sources
 $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_dir,$(1),$(level))/final.v:$(call handoff_level_dir,$(1),$(level))/final.odb \
   $(call handoff_level_dir,$(1),$(level))/final.spef:$(call handoff_level_dir,$(1),$(level))/final.odb \
   $(call handoff_level_dir,$(1),$(level))/final.gds:$(call handoff_level_dir,$(1),$(level))/final.def) \
-$(call handoff_level_dir,$(1),cse_top)/final.gds:$(1)/cse_slice-$(REVISION)/final.gds \
+$(call handoff_level_dir,$(1),cse_top)/final.gds:$(1)/cse_slice$(GRADE_TAG)-$(REVISION)/final.gds \
 $(foreach view,cse_slice.lef $(foreach corner,$(HANDOFF_CORNERS),cse_slice.$(corner).lib),\
-  $(1)/cse_slice-$(REVISION)/abstract/$(view):$(1)/cse_slice-$(REVISION)/final.odb)
+  $(1)/cse_slice$(GRADE_TAG)-$(REVISION)/abstract/$(view):$(1)/cse_slice$(GRADE_TAG)-$(REVISION)/final.odb)
 endef
 
 # Check that every input is there and current
@@ -88,8 +91,8 @@ handoff_gds_check = $(PYTHON_EXE) -c "$$handoff_gds_program" $(1) $(2) $(3) $(4)
 # The level may be a shell variable, so its folder is found in the shell.
 # Arguments: level, view, mode, corner, constraints, output folder, work folder, log
 define handoff_run
-LEVEL=$(1) REVISION=$(REVISION) FLOW_THREADS=$(THREADS) \
-  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in cse_top) echo $(HANDOFF_TOP);; *) echo $(1)-$(REVISION);; esac) \
+LEVEL=$(1) REVISION=$(REVISION) GRADE=$(GRADE) FLOW_THREADS=$(THREADS) \
+  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in cse_top) echo $(HANDOFF_TOP);; *) echo $(1)$(GRADE_TAG)-$(REVISION);; esac) \
   SLICE_ABSTRACT=$(HANDOFF_ABSTRACT) VIEW=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) HANDOFF_DIR=$(6) HANDOFF_WORK=$(7) \
   COMMIT=$$commit $(call pnr_run,scripts/write_views.tcl,$(8)) > /dev/null 2>&1
 endef
@@ -101,30 +104,30 @@ handoff_report = { grep -E '^\[[0-9:]+\] |Error' $(1) | tail -n 12; echo "handof
 handoff: files = $(HANDOFF_WORK)/files
 handoff: logs = $(HANDOFF_WORK)/logs
 handoff:
-	@echo "handoff-$(REVISION): checking the inputs in $(RUN_ROOT)"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): checking the inputs in $(RUN_ROOT)"
 	@$(call handoff_check_inputs,$(RUN_ROOT)) || { echo "handoff: an input is missing or stale"; exit 1; }
 	@rm -rf $(HANDOFF_WORK) && mkdir -p $(files) $(logs)
 	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit"; exit 1; }; \
 	  status=$$(git status --porcelain) || { echo "handoff: git status failed"; exit 1; }; \
-	  echo "$$commit$${status:+-dirty}" > $(HANDOFF_WORK)/commit; echo "handoff-$(REVISION): commit $$(cat $(HANDOFF_WORK)/commit)"
+	  echo "$$commit$${status:+-dirty}" > $(HANDOFF_WORK)/commit; echo "handoff$(GRADE_TAG)-$(REVISION): commit $$(cat $(HANDOFF_WORK)/commit)"
 
-	@echo "handoff-$(REVISION): checking and copying the layouts"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): checking and copying the layouts"
 	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,-,cse_slice,0)
 	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),cse_top)/final.gds,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,cse_top,8)
 	@for pair in $(HANDOFF_PAIRS); do cp $(RUN_ROOT)/$${pair##*:}/final.gds $(files)/$${pair%%:*}.gds; done
 
-	@echo "handoff-$(REVISION): copying the slice's abstract and Liberty"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): copying the slice's abstract and Liberty"
 	@cp $(HANDOFF_ABSTRACT)/cse_slice.lef $(files)/
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_ABSTRACT)/cse_slice.$$corner.lib $(files)/; done
 
-	@echo "handoff-$(REVISION): writing the top's abstract and Liberty, one corner a session"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): writing the top's abstract and Liberty, one corner a session"
 	@commit=$$(cat $(HANDOFF_WORK)/commit); for corner in $(HANDOFF_CORNERS); do \
 	  log=$(logs)/cse_top.model.$$corner.log; \
-	  $(call handoff_run,cse_top,model,func,$$corner,constraints/cse_top.func.sdc,$(files),$(HANDOFF_WORK),$$log) || \
+	  $(call handoff_run,cse_top,model,func,$$corner,constraints/cse_top$(GRADE_TAG).func.sdc,$(files),$(HANDOFF_WORK),$$log) || \
 	    $(call handoff_report,$$log); \
 	  grep -E '^\[[0-9:]+\] (wrote|.* corner:)' $$log; done
 
-	@echo "handoff-$(REVISION): copying the netlists and parasitics"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): copying the netlists and parasitics"
 	@rules=$$(grep -o -- '-ext_model_file [^ ]*' flow/extract.tcl | sort -u); \
 	  [ "$$(echo "$$rules" | grep -c .)" -eq 1 ] || \
 	    { echo "handoff: flow/extract.tcl names no single rules file, so one SPEF can't stand for every corner"; exit 1; }; \
@@ -135,19 +138,20 @@ handoff:
 	  for corner in $(HANDOFF_CORNERS); do cp $$folder/final.spef $(files)/$$level.$$corner.spef; done; \
 	done
 
-	@echo "handoff-$(REVISION): writing stand-alone constraints, one mode and corner a session"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): writing stand-alone constraints, one mode and corner a session"
 	@commit=$$(cat $(HANDOFF_WORK)/commit); \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$$level.$$mode.$$corner; \
-	  $(call handoff_run,$$level,sdc,$$mode,$$corner,constraints/$$level.$$mode.sdc,$(files),$(HANDOFF_WORK),$(logs)/$$name.sdc.log) || \
+	  $(call handoff_run,$$level,sdc,$$mode,$$corner,constraints/$$level$(GRADE_TAG).$$mode.sdc,$(files),$(HANDOFF_WORK),$(logs)/$$name.sdc.log) || \
 	    $(call handoff_report,$(logs)/$$name.sdc.log); \
 	  $(call handoff_run,$$level,check,$$mode,$$corner,$(files)/$$name.sdc,$(files),$(HANDOFF_WORK),$(logs)/$$name.check.log) || \
 	    $(call handoff_report,$(logs)/$$name.check.log); \
 	  grep -E '^\[[0-9:]+\] PASS' $(logs)/$$name.check.log | sed 's/^\[[0-9:]*\] /handoff: /'; \
 	done; done; done
 
-	@echo "handoff-$(REVISION): writing the manifest"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): writing the manifest"
 	@{ echo "# Skiddaw-CSE hand-off, revision $(REVISION)"; \
+	  echo "# Speed grade: $(HANDOFF_GRADE_$(GRADE))"; \
 	  echo "# Commit: $$(cat $(HANDOFF_WORK)/commit)"; \
 	  echo "# Layouts: $(call handoff_level_dir,$(RUN_ROOT),cse_slice) and $(call handoff_level_dir,$(RUN_ROOT),cse_top)"; \
 	  echo "# The slow, typical and fast SPEF of each level are one extraction with the kit's only rules file"; \
@@ -162,7 +166,7 @@ handoff:
 	    { echo "handoff: the manifest does not match the files"; exit 1; }
 	@mv $(HANDOFF_WORK)/manifest.txt $(files)/
 	@rm -rf $(HANDOFF_DIR) && mv $(files) $(HANDOFF_DIR)
-	@echo "handoff-$(REVISION): $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
+	@echo "handoff$(GRADE_TAG)-$(REVISION): $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
 
 # Feed the hand-off's checks bad inputs
 # A build root without the top's SPEF, one with an old SPEF, the slice's GDS as the top's, constraints that use the
@@ -195,7 +199,7 @@ handoff-bad:
 	  { echo "handoff-bad: the input check failed, but not on the SPEF alone"; exit 1; }
 
 	@echo "handoff-bad: the slice's GDS as the top's, which must fail"
-	@if $(call handoff_gds_check,$(RUN_ROOT)/cse_slice-$(REVISION)/final.gds,-,cse_top,8) > $(folder)/gds.txt 2>&1; then \
+	@if $(call handoff_gds_check,$(call run_dir,cse_slice)/final.gds,-,cse_top,8) > $(folder)/gds.txt 2>&1; then \
 	  cat $(folder)/gds.txt; echo "handoff-bad: the layout check passed the slice as the top"; exit 1; fi
 	@cat $(folder)/gds.txt
 	@grep -q 'has the top cells' $(folder)/gds.txt || { echo "handoff-bad: the layout check failed, but not on the top cell"; exit 1; }

@@ -33,7 +33,7 @@ $(POWER_DIR)/files.f: $(POWER_DIR)/cells.v designs/cse_top-$(REVISION).json scri
 # Run the workload test with the dump beside the bench
 # The log is kept only when the run passes, so that a failed run is not taken for a finished one.
 $(POWER_DIR)/workload.log: $(POWER_DIR)/files.f tests/power/power_dump.sv $(RTL_FILES) tb/tb_cse.sv tb/cse_ref_pkg.sv
-	@echo "cse_top-$(REVISION): workload run on $(POWER_SLICE_NETLIST) and $(POWER_TOP_NETLIST)"
+	@echo "cse_top$(GRADE_TAG)-$(REVISION): workload run on $(POWER_SLICE_NETLIST) and $(POWER_TOP_NETLIST)"
 	@rm -f $@ $(POWER_DIR)/workload.vcd
 	@/usr/bin/time -o $(POWER_DIR)/workload.time -f '%e s, %M kB' \
 	  $(call sim_run,$<,tb_cse,1) --top power_dump +test=workload +period_ns=$(CORE_PERIOD_NS_$(GRADE)) \
@@ -57,7 +57,7 @@ define power_script
 endef
 
 idle-power: $(POWER_DIR)/workload.log
-	@echo "cse_top-$(REVISION): idle against full-load standard-cell power at the typical corner"
+	@echo "cse_top$(GRADE_TAG)-$(REVISION): idle against full-load standard-cell power at the typical corner"
 	@$(call power_script,$(POWER_DIR)/workload.vcd,$<,$(POWER_DIR)/idle_power); \
 	  if [ "$$(cat $(POWER_DIR)/idle_power.status)" -ne 0 ] || \
 	    [ "$$(tail -n 1 $(POWER_DIR)/idle_power.log)" != "PASS idle power" ]; then \

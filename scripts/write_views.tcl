@@ -200,6 +200,7 @@ if {[string match "#*" [lindex $lines 0]]} {
 # The source's procedures propagate the clocks once the tree is built, so the propagation takes their place.
 set body {}
 set propagated 0
+set numbers {}
 foreach line $lines {
   if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
     if {[file tail $sourced] ne "sdc.tcl"} {
@@ -214,8 +215,17 @@ foreach line $lines {
     lappend body "# Mean arrival of $clock: [dict get $reference mean] ps"
     continue
   }
-  if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+)\s+(.+)$} $line \
-      -> indent command name side budget objects]} {
+  if {[regexp {^\s*set\s+(\w+)\s+(-?[0-9.]+)\s*$} $line -> name value]} {
+    dict set numbers $name $value
+  }
+  if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+|\$\w+)\s+(.+)$} \
+      $line -> indent command name side budget objects]} {
+    if {[string index $budget 0] eq "\$"} {
+      if {![dict exists $numbers [string range $budget 1 end]]} {
+        error "$source_file: $budget is set to no number ahead of its use: $line"
+      }
+      set budget [dict get $numbers [string range $budget 1 end]]
+    }
     if {![dict exists $references $name]} {
       error "$source_file: \$$name is no mean arrival: $line"
     }
