@@ -171,3 +171,30 @@ L6    serious  A READ_STATUS taken while the done status waits  Bit 17 takes the
                is answered after it with bit 17 still set,      ``done_accepted``), in the RTL and then as   and on the ECO'd netlists (sign-off
                because the word is built at decode              the metal-only ECO                           ``gatesim``); runs/eco1.rst
 ===== ======== ================================================ ============================================ ================================================
+
+Speed-grade review
+------------------
+
+The plan for the 1.2 GHz grade was read once against the design, its constraints and the grade's limits. Each
+finding holds a concrete failing case.
+
+===== ======== ================================================ ============================================ ================================================
+Id    Severity Failing case                                     Fix                                          Covered by
+===== ======== ================================================ ============================================ ================================================
+G1    serious  Closure means written into shared stage scripts, The grade's means are settings in            ``make check-release-sums`` in every
+               or an RTL change in a file that the base-layer   flow/LEVEL_1200.cfg.tcl, which the 1.125 GHz ``make signoff``: the 1.125 GHz GDS, netlists
+               tops build from, would rebuild the released      grade never reads; the grade needs no RTL    and parasitics against views/release-1.1.sums
+               grade's base layers under the name of release    change; the released views' sums are         from a clean build of 459d0cf, and
+               1.1, and the frozen and record checks would not  committed                                    ``check-release-sums-bad`` (a changed
+               flag it                                                                                       resistance fails that view alone)
+G2    serious  The reset and crossing bounds stay at 888 ps,    constraints/cse_top_1200.*.sdc derive the    ``make check-bounds`` on the constraints as the
+               so at 833.33 ps a Gray pointer step can be       bounds from the core period (833 ps); the    grade's top sign-off read them (both modes,
+               sampled two values apart                         export reset keeps 1,000 ps                  every corner), and ``check-bounds-bad`` with
+                                                                                                             888 ps
+G3    serious  Port budgets first written as 417.2 ps fail the  417.25 and 337.5 ps, ``exp_ready`` at        The ``sdc`` and ``slack`` items of the four
+               locked 50.07%, ``exp_ready`` was scaled, and the 450 ps, and shift-mode entries of the        1.2 GHz configurations
+               top's shift-mode entries hold 445 and 360 ps     grade's own in its sign-off configurations
+G4    serious  Strip clusters at the spine's reach take the     28 smaller clusters in the strips, a share   ``make GRADE=1200 check-spares`` on both tops,
+               field over the 0.8 to 1.5% range, and the reach  range of 1.1 to 2.0% and a reach over every  and ``check-spares-strips-bad`` (one strip
+               check measures the spine alone                   cell of the top (doc/plan.rst)               cluster removed fails the reach item alone)
+===== ======== ================================================ ============================================ ================================================

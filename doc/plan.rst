@@ -447,3 +447,96 @@ router changed against its own list. The ECO'd tops are signed off with the sign
 pins and outline kept, and the layers that the routing left unchanged). An ECO that uses a spare flop must clock it
 from an ungated leaf whose sinks have hold slack to spare at FF, time hold on every sink of that leaf, and link the
 flop into a scan chain by rewiring SE, SI and QN, because no hold buffer can be added in metal.
+1.2 GHz grade
+-------------
+
+The engine is also built as a faster grade whose core clock runs at 833.33 ps (1.2 GHz) with the corners, uncertainty
+and OCV of the 1.125 GHz grade. It is a mask set of its own, in both levels and both revisions, with the outline and
+pins of release 1.1, so either grade drops into the same place. It is built from the fixed RTL with the spare field
+and needs no ECO. Its configurations are ``cse_slice_1200-REV`` and ``cse_top_1200-REV``, built with ``make
+GRADE=1200`` into folders of those names from constraints/LEVEL_1200.*.sdc. The flow reads flow/LEVEL_1200.cfg.tcl
+after the level's own settings, so every closure means of the grade is a setting that the 1.125 GHz grade never
+reads.
+
+The 1.125 GHz grade stays as released. views/release-1.1.sums holds the sums of its GDS, netlists and parasitics from a
+clean build of release 1.1 (459d0cf), taken without the lines that only record a date, and ``make signoff`` fails
+through ``make check-release-sums`` if a build of that grade differs from them.
+
+Budgets
+~~~~~~~
+
+The neighbouring blocks close at the same clock, so the specification's ports keep their share of the cycle. The
+project's own core-clock budgets are derived again for the shorter cycle.
+
+=================================== ====== ============ ============ =================================================
+Port or bound                       Level  1.125 GHz    1.2 GHz      Reason
+=================================== ====== ============ ============ =================================================
+``updK_valid``, index, increments   top    445 ps in    417.25 ps in The specification's 50.07% of the cycle
+``updK_ready``                      top    400 ps out   375 ps out   The same 45% share of the cycle
+``cfg_*``, both directions          top    360 ps       337.5 ps     The specification's 40.5% of the cycle
+``exp_*`` and ``exp_ready``         top    450 ps       450 ps       Timed on the unchanged 1.0 GHz export clock
+``upd_*`` inputs                    slice  470 ps in    452.25 ps in 417.25 ps at the top's port, 25 ps for the strip
+                                                                     buffer and 10 ps for the slices' clocks, which
+                                                                     reach their registers up to 10 ps ahead of the
+                                                                     top's registers at SS once aligned
+``upd_ready``                       slice  420 ps out   395 ps out   375 ps at the top's port plus 20 ps for the strip
+Other inputs and outputs            slice  250 ps       250 ps       A register beside the slice and about 20 um of
+                                                                     wire, which the period does not change
+Reset and crossing bounds           top    888 ps       833 ps       One core period in whole picoseconds; the
+                                                                     export reset keeps one export period (1,000 ps)
+=================================== ====== ============ ============ =================================================
+
+The grade's sign-off configurations carry their own shift-mode entries for the update and configuration ports, since
+the functional ports keep their budgets in shift mode. ``make check-bounds`` reads the constraints as the top's
+sign-off wrote them back (effective.sdc, both modes, every corner) and holds each ``set_max_delay`` to the grade's
+bound.
+
+SLVT budget
+~~~~~~~~~~~
+
+An SLVT cell leaks about 98 times as much as the same cell in RVT and 10 times as much as in LVT, and leakage goes
+on while the design is idle, so the idle-power target (idle standard-cell power at most 15% of that at full load, at
+TT) limits SLVT before the 32% cap does. scripts/leakage_by_vt.py adds up the cells' leakage by Vt from the kit's TT
+Liberty for the routed netlists. On the release 1.1 layouts leakage is 5.7% (``base``) and 6.4% (``varlen``) of the
+design's idle standard-cell power; the rest is the clock trees. At 833.33 ps switching power grows by 888.89 / 833.33
+= 1.067 and leakage does not, so the release's idle ratio would read 12.50% and 11.74%.
+
+================================================ =========================== ===========================
+At 833.33 ps, release 1.1 Vt mix as the start    ``base``                    ``varlen``
+================================================ =========================== ===========================
+Leakage that can be added before 14%             619 uW                      950 uW
+Mean extra leakage of a cell moved to SLVT       13.6 nW from RVT,           13.7 nW from RVT,
+                                                 21.9 nW from LVT            21.4 nW from LVT
+18% SLVT at every level, cells moved from RVT    545 uW, idle ratio 13.82%   568 uW, idle ratio 13.10%
+18% SLVT at every level, cells moved from LVT    879 uW, idle ratio 14.62%   887 uW, idle ratio 13.85%
+================================================ =========================== ===========================
+
+Each level may therefore hold at most 18% SLVT cells (``check_slvt_budget``, a line of ``make check-cells``). The same
+share at every level divides the leakage allowance by cell count, and each level can be judged on its own. The margin
+of about one point under 15% covers the state-dependent leakage, which the idle-power run reads 8% above the Liberty
+means, and the cells that upsizing adds.
+
+Spare cells in the update-port strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 1.125 GHz grade the strips' port and hold buffers lie up to 115 um from a cluster. The 1.2 GHz top places one
+row of smaller clusters along the middle of each strip, after the spine's clusters, which stay as they are. A strip
+cluster holds what a fix on a port or hold buffer needs, all LVT, in two rows 0.918 um wide (0.481 um2): TIELOx1,
+BUFx4 and NAND2x1 in the bottom row and two INVx1, BUFx2 and NOR2x1 in the top row. Strip clusters are named like the
+spine's, with the grid's next row numbers (``spare_<column>_8_<kind>`` in the south strip, ``_9_`` in the north one).
+
+======================= =================================== ====================================================
+Item                    Top, 1.2 GHz grade                  Derivation
+======================= =================================== ====================================================
+Strip pitch             47.52 um from x = 23.76 um          11 M5 strap pitches, so every point of a strip lies
+                                                            within 26.2 um of a cluster, 27.4 um at the die's
+                                                            east end
+Strip clusters          14 a strip, 28 in all, 13.47 um2    worth 11 spine clusters of 1.210 um2
+Field                   44 + 28 clusters, 66.72 um2         about 1.3% of the top's standard-cell area
+Share range             1.1% to 2.0%                        the spine's 0.8% to 1.5% for 41 clusters, scaled by
+                                                            55 / 41 for the field's 55 clusters' worth
+Reach limit             30 um over every cell of the top    the field check's reach covers spine and strips
+======================= =================================== ====================================================
+
+``make GRADE=1200 check-spares-strips-bad`` removes the strip cluster nearest slice 4's first update pin from a copy
+of the final layout, and the reach item must then fail alone.
