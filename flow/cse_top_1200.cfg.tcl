@@ -22,3 +22,8 @@ set spares_share_range {1.1 2.0}
 # Cell check
 # SLVT leaks about 98 times as much as RVT, so its share stays within the grade's budget, well under the 32% cap.
 set check_slvt_budget 18
+
+# Clock tree
+# Aim the slices' clocks 10 ps behind the top registers' mean. Aligned to the mean itself, they ended up to 20 ps ahead
+# of it at SS once routed, and the update inputs, which count their budget from that mean, missed by 3.5 ps.
+set cts_slice_clock_target 10

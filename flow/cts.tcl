@@ -554,9 +554,12 @@ if {$cts_gate_chains_below || $cts_trunk_resize} {
 # The tree builder balances each slice's clock pin against the insertion delay of its view, but leaves the slices'
 # registers up to 30 ps ahead of the top's. The update inputs run from the top's ports straight into the slices and
 # lose that much of their budget, while the update outputs have over 100 ps to spare. A slice that lies more than
-# cts_slice_clock_tolerance ahead gets a buffer on its clock pin, chosen to bring it nearest the top's mean.
+# cts_slice_clock_tolerance ahead gets a buffer on its clock pin, chosen to bring it nearest the top's mean. Where
+# cts_slice_clock_target is set, the slices aim that many ps behind the mean instead, because routing and repair later
+# move them up to 20 ps ahead again.
 set slices_aligned 0
 if {$cts_slice_clock_align} {
+  set slice_target [expr {[info exists cts_slice_clock_target] ? $cts_slice_clock_target : 0}]
   lassign [clock_spread [get_clocks clk] slow] earliest mean latest slew
   proc slice_offset {pin mean} {
     return [expr {[pin_arrival $pin slow] + [slice_insertion slow [get_property $pin slew_max]] - $mean}]
@@ -565,7 +568,7 @@ if {$cts_slice_clock_align} {
   foreach inst [find_blocks cse_slice] {
     set pin [get_pins [$inst getName]/clk]
     set before [slice_offset $pin $mean]
-    if {$before >= -$cts_slice_clock_tolerance} continue
+    if {$before >= $slice_target - $cts_slice_clock_tolerance} continue
     set iterm [$inst findITerm clk]
     set leaf_net [$iterm getNet]
     set driver [[$leaf_net getFirstOutput] getInst]
@@ -584,7 +587,7 @@ if {$cts_slice_clock_align} {
     foreach master $cts_slice_clock_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       set offset [slice_offset $pin $mean]
-      if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      if {$best eq "" || abs($offset - $slice_target) < abs([lindex $best 1] - $slice_target)} {
         set best [list $master $offset]
       }
     }
