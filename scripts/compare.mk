@@ -29,8 +29,8 @@ compare-pins:
 	  python3 scripts/compare_pins.py --names $(COMPARE_REVISIONS) $$first $$second > $$out 2>&1; status=$$?; \
 	  $(call compare_lines,$$out); \
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $$out || [ "$$(grep -c '^PASS' $$out)" -ne 2 ]; then \
-	    echo "compare-pins: $$level$(GRADE_TAG) differs or was not read, see $$out"; failed=1; \
-	  else echo "compare-pins: $$level$(GRADE_TAG) has the same outline and pins in $(COMPARE_FIRST) and $(COMPARE_SECOND)"; fi; \
+	    echo "compare-pins: $${level}$(GRADE_TAG) differs or was not read, see $$out"; failed=1; \
+	  else echo "compare-pins: $${level}$(GRADE_TAG) has the same outline and pins in $(COMPARE_FIRST) and $(COMPARE_SECOND)"; fi; \
 	done; \
 	[ $$failed -eq 0 ]
 

@@ -92,7 +92,7 @@ handoff_gds_check = $(PYTHON_EXE) -c "$$handoff_gds_program" $(1) $(2) $(3) $(4)
 # Arguments: level, view, mode, corner, constraints, output folder, work folder, log
 define handoff_run
 LEVEL=$(1) REVISION=$(REVISION) GRADE=$(GRADE) FLOW_THREADS=$(THREADS) \
-  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in cse_top) echo $(HANDOFF_TOP);; *) echo $(1)$(GRADE_TAG)-$(REVISION);; esac) \
+  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in cse_top) echo $(HANDOFF_TOP);; *) echo "$(1)""$(GRADE_TAG)-$(REVISION)";; esac) \
   SLICE_ABSTRACT=$(HANDOFF_ABSTRACT) VIEW=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) HANDOFF_DIR=$(6) HANDOFF_WORK=$(7) \
   COMMIT=$$commit $(call pnr_run,scripts/write_views.tcl,$(8)) > /dev/null 2>&1
 endef
@@ -142,7 +142,7 @@ handoff:
 	@commit=$$(cat $(HANDOFF_WORK)/commit); \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$$level.$$mode.$$corner; \
-	  $(call handoff_run,$$level,sdc,$$mode,$$corner,constraints/$$level$(GRADE_TAG).$$mode.sdc,$(files),$(HANDOFF_WORK),$(logs)/$$name.sdc.log) || \
+	  $(call handoff_run,$$level,sdc,$$mode,$$corner,constraints/$${level}$(GRADE_TAG).$$mode.sdc,$(files),$(HANDOFF_WORK),$(logs)/$$name.sdc.log) || \
 	    $(call handoff_report,$(logs)/$$name.sdc.log); \
 	  $(call handoff_run,$$level,check,$$mode,$$corner,$(files)/$$name.sdc,$(files),$(HANDOFF_WORK),$(logs)/$$name.check.log) || \
 	    $(call handoff_report,$(logs)/$$name.check.log); \

@@ -96,7 +96,7 @@ TRUNK_STAGE ?= cts
 .PHONY: clock-trunk
 clock-trunk:
 	@for level in cse_slice cse_top; do \
-	  folder=$(RUN_ROOT)/$$level$(GRADE_TAG)-$(REVISION); database=$$folder/$(TRUNK_STAGE).odb; \
+	  folder=$(RUN_ROOT)/$${level}$(GRADE_TAG)-$(REVISION); database=$$folder/$(TRUNK_STAGE).odb; \
 	  spef=$$( [ "$(TRUNK_STAGE)" = final ] && echo $$folder/final.spef ); \
 	  test -f $$database || { echo "clock-trunk: $$database is missing"; exit 1; }; \
 	  LEVEL=$$level REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$$folder FLOW_THREADS=$(THREADS) \
