@@ -62,10 +62,10 @@ check-floorplan: slice-check check-floorplan-bad
 # signed off as cse_top_1200-REV. The project's own checks run on the final databases beside the top sign-offs. Last,
 # the revisions' outlines and pins are compared within each grade and between the grades, and the 1.125 GHz views are
 # compared with release 1.1's sums. With make -j2 two revisions run side by side, each in order, so no more than two
-# top sign-offs run at once, and each sign-off run takes SIGNOFF_CORES.
+# top sign-offs run at once, and each sign-off run takes SIGNOFF_CORES. The 1.2 GHz grade goes first.
 SIGNOFF_RECORD ?=
 SIGNOFF_CORES ?= 7
-SIGNOFF_GRADES ?= 1125 1200
+SIGNOFF_GRADES ?= 1200 1125
 ECO_TOP = cse_top-$(REVISION)-eco1
 
 # SIGNOFF_RELEASE=--release judges the released configurations, the slices and the final tops, with the release
@@ -85,8 +85,8 @@ signoff: $(SIGNOFF_RUNS)
 	for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) GRADE=$$grade compare-pins || status=1; done; \
 	$(MAKE) compare-pins-bad || status=1; \
-	if [ "$(SIGNOFF_GRADES)" = "1125 1200" ]; then $(MAKE) compare-pins-grades || status=1; fi; \
-	case " $(SIGNOFF_GRADES) " in *" 1125 "*) $(MAKE) check-release-sums check-release-sums-bad || status=1;; esac; \
+	$(if $(and $(filter 1125,$(SIGNOFF_GRADES)),$(filter 1200,$(SIGNOFF_GRADES))),$(MAKE) compare-pins-grades || status=1;) \
+	$(if $(filter 1125,$(SIGNOFF_GRADES)),$(MAKE) check-release-sums check-release-sums-bad || status=1;) \
 	exit $$status
 
 $(SIGNOFF_RUNS):
