@@ -176,6 +176,29 @@ cse_top-base-eco1, release 1.1,   sign-off     +48.0      0         +8.1      no
 cse_top-varlen-eco1, release      sign-off     +19.2      0         +7.9      none       0            5,044     `release-1.1.rst`_
 1.1, 459d0cf: PASS under
 --release
+cse_slice_1200-base, release 1.1  sign-off,    -27.2      -1,442    +10.6     \-         not run      \-        `speed-1200.rst`_
+layout at 833.33 ps: failed       slack only
+cse_slice_1200-varlen, release    sign-off,    -29.2      -665      +8.5      \-         not run      \-        `speed-1200.rst`_
+1.1 layout at 833.33 ps: failed   slack only
+cse_top_1200-varlen, release 1.1  sign-off,    -36.4      -251      +7.9      \-         not run      \-        `speed-1200.rst`_
+layout at 833.33 ps: failed       slack only
+cse_top_1200-base, first build:   routed       -3.1       -5.0      +8.1      3 tracks   0            \-        `speed-1200.rst`_
+missed on upd3_index[1]
+cse_top_1200-base, strips'        routed       \-         \-        \-        none       5 opens      \-        `speed-1200.rst`_
+clusters: 5 nets left open by
+the ECO stage
+cse_slice_1200-base, recording    sign-off     +18.6      0         +10.3     none       0            4,158     `speed-1200.rst`_
+run, a108ba1 build: PASS
+cse_slice_1200-varlen, recording  sign-off     +24.4      0         +9.4      none       0            4,377     `speed-1200.rst`_
+run, a108ba1 build: PASS
+cse_top_1200-base, slices aimed   sign-off     -3.5       -4.8      \-        none       not run      \-        `speed-1200.rst`_
+at the mean: failed on
+upd2_index[6]
+cse_top_1200-base, slices aimed   sign-off     +11.5      0         +9.1      none       0            5,060     `speed-1200.rst`_
+10 ps behind, recording run: PASS
+cse_top_1200-varlen, slices       sign-off     +30.9      0         +7.0      none       0            5,062     `speed-1200.rst`_
+aimed 10 ps behind, recording
+run: PASS
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -194,5 +217,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _spare-cells.rst: spare-cells.rst
 .. _eco1.rst: eco1.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _speed-1200.rst: speed-1200.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.

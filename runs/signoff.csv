@@ -37,6 +37,44 @@ cse_slice-varlen,setup_slack_ns,0.026374
 cse_slice-varlen,synth_cells,22644
 cse_slice-varlen,timed_endpoints,26148
 cse_slice-varlen,wire_length_um,233294
+cse_slice_1200-base,bench_full_load_end_ns,3098
+cse_slice_1200-base,bench_full_load_start_ns,230
+cse_slice_1200-base,bench_idle_end_ns,6149
+cse_slice_1200-base,bench_idle_start_ns,3149
+cse_slice_1200-base,bench_scan_update_accept_pct,75
+cse_slice_1200-base,bench_snapshot_cycles,1031
+cse_slice_1200-base,bench_update_accept_pct,100
+cse_slice_1200-base,cell_area_um2,4157.69
+cse_slice_1200-base,core_area_um2,10067.2
+cse_slice_1200-base,die_area_um2,13799.8
+cse_slice_1200-base,excepted_endpoints,8
+cse_slice_1200-base,exceptions,4
+cse_slice_1200-base,hold_slack_ns,0.010275
+cse_slice_1200-base,period_ns,0.83333
+cse_slice_1200-base,power_mw,63.9244
+cse_slice_1200-base,setup_slack_ns,0.018593
+cse_slice_1200-base,synth_cells,21390
+cse_slice_1200-base,timed_endpoints,25300
+cse_slice_1200-base,wire_length_um,230206
+cse_slice_1200-varlen,bench_full_load_end_ns,3096
+cse_slice_1200-varlen,bench_full_load_start_ns,230
+cse_slice_1200-varlen,bench_idle_end_ns,6147
+cse_slice_1200-varlen,bench_idle_start_ns,3147
+cse_slice_1200-varlen,bench_scan_update_accept_pct,75
+cse_slice_1200-varlen,bench_snapshot_cycles,1031
+cse_slice_1200-varlen,bench_update_accept_pct,100
+cse_slice_1200-varlen,cell_area_um2,4377.44
+cse_slice_1200-varlen,core_area_um2,10067.2
+cse_slice_1200-varlen,die_area_um2,13799.8
+cse_slice_1200-varlen,excepted_endpoints,8
+cse_slice_1200-varlen,exceptions,4
+cse_slice_1200-varlen,hold_slack_ns,0.00936
+cse_slice_1200-varlen,period_ns,0.83333
+cse_slice_1200-varlen,power_mw,64.0137
+cse_slice_1200-varlen,setup_slack_ns,0.024393
+cse_slice_1200-varlen,synth_cells,22744
+cse_slice_1200-varlen,timed_endpoints,26148
+cse_slice_1200-varlen,wire_length_um,222396
 cse_top-base,bench_full_load_end_ns,3329
 cse_top-base,bench_full_load_start_ns,256
 cse_top-base,bench_idle_end_ns,6380
@@ -117,3 +155,43 @@ cse_top-varlen-eco1,setup_slack_ns,0.019188
 cse_top-varlen-eco1,synth_cells,16802
 cse_top-varlen-eco1,timed_endpoints,32582
 cse_top-varlen-eco1,wire_length_um,287908
+cse_top_1200-base,bench_full_load_end_ns,3254
+cse_top_1200-base,bench_full_load_start_ns,241
+cse_top_1200-base,bench_idle_end_ns,6305
+cse_top_1200-base,bench_idle_start_ns,3305
+cse_top_1200-base,bench_scan_update_accept_pct,75
+cse_top_1200-base,bench_snapshot_cycles,1037
+cse_top_1200-base,bench_update_accept_pct,100
+cse_top_1200-base,cell_area_um2,5059.83
+cse_top_1200-base,core_area_um2,144167
+cse_top_1200-base,die_area_um2,144170
+cse_top_1200-base,excepted_endpoints,660
+cse_top_1200-base,exceptions,24
+cse_top_1200-base,hold_slack_ns,0.009053
+cse_top_1200-base,max_delays_ns,1.833
+cse_top_1200-base,period_ns,0.83333
+cse_top_1200-base,power_mw,515.156
+cse_top_1200-base,setup_slack_ns,0.01154
+cse_top_1200-base,synth_cells,16858
+cse_top_1200-base,timed_endpoints,32582
+cse_top_1200-base,wire_length_um,289119
+cse_top_1200-varlen,bench_full_load_end_ns,3170
+cse_top_1200-varlen,bench_full_load_start_ns,241
+cse_top_1200-varlen,bench_idle_end_ns,6221
+cse_top_1200-varlen,bench_idle_start_ns,3221
+cse_top_1200-varlen,bench_scan_update_accept_pct,75
+cse_top_1200-varlen,bench_snapshot_cycles,1037
+cse_top_1200-varlen,bench_update_accept_pct,100
+cse_top_1200-varlen,cell_area_um2,5062.32
+cse_top_1200-varlen,core_area_um2,144167
+cse_top_1200-varlen,die_area_um2,144170
+cse_top_1200-varlen,excepted_endpoints,660
+cse_top_1200-varlen,exceptions,24
+cse_top_1200-varlen,hold_slack_ns,0.006951
+cse_top_1200-varlen,max_delays_ns,1.833
+cse_top_1200-varlen,period_ns,0.83333
+cse_top_1200-varlen,power_mw,515.061
+cse_top_1200-varlen,setup_slack_ns,0.030884
+cse_top_1200-varlen,synth_cells,16858
+cse_top_1200-varlen,timed_endpoints,32582
+cse_top_1200-varlen,wire_length_um,288558

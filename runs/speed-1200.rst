@@ -160,3 +160,72 @@ Flat timing ran in functional mode at the slow and fast corners only, and shift 
 +7.7 ns or more). The top's slice-boundary figures are only as good as the 1.125 GHz slice views, and the sign-off ran
 no check but ``slack`` and ``sdc``. The sorter stops with status 1 on a missing, empty or truncated input, as a
 truncated setup.rpt showed.
+
+Closing the grade
+-----------------
+
+The grade was closed on a development build of commit a108ba1, with no RTL change and the sign-off's own runs
+recording its figures. Each step below is a setting of the grade, or a fault of the flow that the grade showed.
+
+=== ============================================================ ====================================================
+#   Change                                                       Result
+=== ============================================================ ====================================================
+1   Synthesis and every layout stage against the grade's         Both slices closed: routed setup +44.7 / +32.9 ps
+    constraints (833.33 ps), nothing else changed                before recovery, which then spends it down to its
+                                                                 10 ps margin. The varlen top closed (+37.5 ps)
+                                                                 and the base top missed by 3.1 ps on upd3_index[1]
+                                                                 into u_slice3
+2   The slice's update inputs at 452.25 ps outside in place of   The slices kept positive slack (+18.6 / +24.4 ps at
+    442.25 (doc/plan.rst), for the slices' clocks, which reach   sign-off). The base top, now with the strips'
+    their registers up to 19.8 ps ahead of the top's at SS       spare clusters, left 5 nets open after the ECO
+                                                                 stage, and extraction refused the layout
+3   The ECO stage routes again every net that repair leaves      The 5 nets routed, 0 router violations. Flow top
+    without wires (29ec856)                                      setup +2.8 ps; the sign-off read -3.5 ps on
+                                                                 upd2_index[6] into u_slice2, which sat 20.1 ps
+                                                                 ahead of the top's mean
+4   The top aims the slices' clocks 10 ps behind the top         Slices 2.2 ps ahead to 19.3 ps behind at SS (base).
+    registers' mean (``cts_slice_clock_target``, a108ba1)        SIGNOFF PASS at both tops (+11.5 and +30.9 ps)
+=== ============================================================ ====================================================
+
+SLVT stayed at 1.8 to 2.7% of each level's cells, within the grade's budget of 18%, so the placement beside the
+memories and useful skew inside the slice, the later means of the plan, were not needed. Repeater recovery ran as in
+release 1.1: Vt and size swaps in the base slice, Vt swaps only in the varlen slice and both tops, where the size
+swaps left 1, 15 and 10 paths under its margin.
+
+Figures beside the 1.125 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.125 GHz figures are release 1.1's (runs/release-1.1.rst). The 1.2 GHz sign-off figures come from the recording
+runs on the build of a108ba1, and the flat, power and cell figures from ``make GRADE=1200 ...`` on the same layouts.
+
+========================================= ================ ========================= =========================
+Target                                    Limit            1.125 GHz, base / varlen  1.2 GHz, base / varlen
+========================================= ================ ========================= =========================
+Setup at SS, slice sign-off               0 ps slack       +28.3 / +26.4 ps          +18.6 / +24.4 ps
+Hold at FF, slice sign-off                0 ps slack       +10.6 / +8.5 ps           +10.3 / +9.4 ps
+Setup at SS, top sign-off                 0 ps slack       +48.0 / +19.2 ps          +11.5 / +30.9 ps
+Hold at FF, top sign-off                  0 ps slack       +8.1 / +7.9 ps            +9.1 / +7.0 ps
+Flat setup, func, SS / TT                 0 ps slack       +15.1 / +15.2 ps at SS    +10.2 / +14.6 ps at SS,
+                                                                                     +128.4 / +132.8 ps at TT
+Flat setup, shift, SS                     0 ps slack       +511.6 / +481.5 ps        +399.7 / +426.6 ps
+Flat hold, both modes, FF / TT            0 ps slack       +8.1 / +8.7 ps at FF      +9.2 / +5.8 ps at FF,
+                                                                                     +15.7 / +11.1 ps at TT
+Core skew, flat, SS / TT / FF             100 ps           46.8 / 51.3 ps at SS      78.1 / 56.0 ps at SS,
+                                                                                     45.1 / 44.7 ps at TT,
+                                                                                     40.3 / 45.6 ps at FF
+Export-domain skew, flat, worst corner    80 ps            13.6 / 13.8 ps            8.0 / 12.0 ps
+Idle against full-load cell power         15%              12.54 / 11.78%            12.41 / 11.97%
+SLVT, slice / top                         32%; 18% at      1.3 / 1.3%, 0.8 / 2.2%    1.9 / 1.8%, 2.6 / 2.3%
+                                          1.2 GHz
+Slice clock-pin slew at TT                60 ps            35.3 / 37.7 ps            44.0 / 35.6 ps
+IR drop, slice / top                      1% / 2%          0.68 / 0.67%,             0.70 / 0.80%,
+                                                           1.14 / 1.15%              1.18 / 1.18%
+Slice utilization, routed                 54% (varlen)     55.5 / 58.6%              55.7 / 58.6%
+Spare field, top: share and reach         1.1 to 2.0%,     spine only                1.30 / 1.30%,
+                                          30 um                                      25.97 / 26.05 um
+========================================= ================ ========================= =========================
+
+The flat core skew of the base revision rose from 46.8 to 78.1 ps at SS. It follows the slices' new aim 10 ps
+behind the top's registers, which spreads the slices' registers against the top's, and stays within the 100 ps
+limit. Flat setup at SS is the recovery's 10 ps margin inside the slices in base and a slice's update path in varlen.
+
