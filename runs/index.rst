@@ -199,6 +199,21 @@ cse_top_1200-base, slices aimed   sign-off     +11.5      0         +9.1      no
 cse_top_1200-varlen, slices       sign-off     +30.9      0         +7.0      none       0            5,062     `speed-1200.rst`_
 aimed 10 ps behind, recording
 run: PASS
+cse_slice_1200-base, release      sign-off     +18.6      0         +10.3     none       0            4,158     `release-1.2.rst`_
+1.2, 8f2bc1d: PASS under
+--release
+cse_slice_1200-varlen, release    sign-off     +24.4      0         +9.4      none       0            4,377     `release-1.2.rst`_
+1.2, 8f2bc1d: PASS under
+--release
+cse_top_1200-base, release 1.2,   sign-off     +11.5      0         +9.1      none       0            5,060     `release-1.2.rst`_
+8f2bc1d: PASS under --release
+cse_top_1200-varlen, release      sign-off     +30.9      0         +7.0      none       0            5,062     `release-1.2.rst`_
+1.2, 8f2bc1d: PASS under
+--release
+1.125 GHz grade, release 1.2,     sign-off     as 1.1     0         as 1.1    none       0            as 1.1    `release-1.2.rst`_
+8f2bc1d: slices and ECO'd tops
+PASS under --release, views
+equal to release 1.1's
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -218,5 +233,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _eco1.rst: eco1.rst
 .. _release-1.1.rst: release-1.1.rst
 .. _speed-1200.rst: speed-1200.rst
+.. _release-1.2.rst: release-1.2.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.

@@ -165,7 +165,8 @@ Closing the grade
 -----------------
 
 The grade was closed on a development build of commit a108ba1, with no RTL change and the sign-off's own runs
-recording its figures. Each step below is a setting of the grade, or a fault of the flow that the grade showed.
+recording its figures. The release build of 8f2bc1d (runs/release-1.2.rst) reproduced every layout file of that build
+byte for byte. Each step below is a setting of the grade, or a fault of the flow that the grade showed.
 
 === ============================================================ ====================================================
 #   Change                                                       Result
@@ -214,7 +215,7 @@ Core skew, flat, SS / TT / FF             100 ps           46.8 / 51.3 ps at SS 
                                                                                      45.1 / 44.7 ps at TT,
                                                                                      40.3 / 45.6 ps at FF
 Export-domain skew, flat, worst corner    80 ps            13.6 / 13.8 ps            8.0 / 12.0 ps
-Idle against full-load cell power         15%              12.54 / 11.78%            12.41 / 11.97%
+Idle against full-load cell power         15%              12.54 / 11.78%            12.41 / 12.01%
 SLVT, slice / top                         32%; 18% at      1.3 / 1.3%, 0.8 / 2.2%    1.9 / 1.8%, 2.6 / 2.3%
                                           1.2 GHz
 Slice clock-pin slew at TT                60 ps            35.3 / 37.7 ps            44.0 / 35.6 ps
