@@ -21,9 +21,9 @@
     "rtl/cse_record_path.sv",
     "rtl/cse_slice.sv",
     "rtl/cse_reset_sync.sv",
-    "rtl/cse_cfg_rx.sv",
+    "rtl/release-1.1/cse_cfg_rx.sv",
     "rtl/release-1.0/cse_cfg_tx.sv",
-    "rtl/cse_snap_bcast.sv",
+    "rtl/release-1.1/cse_snap_bcast.sv",
     "rtl/cse_merge_node.sv",
     "rtl/cse_crc32.sv",
     "rtl/cse_framer.sv",

@@ -1,7 +1,8 @@
 // Configuration receiver
 
 module cse_cfg_rx #(
-  parameter int THRESHOLD_CLASSES = cse_config_pkg::THRESHOLD_CLASSES
+  parameter int THRESHOLD_CLASSES = cse_config_pkg::THRESHOLD_CLASSES,
+  parameter int SLICES = 8
 ) (
   input  logic        clk,
   input  logic        stop,
@@ -13,7 +14,7 @@ module cse_cfg_rx #(
   input  logic        sweeps_done,
   output logic        snap,
   output logic        access_valid,
-  output logic [7:0]  access_slices,
+  output logic [SLICES-1:0] access_slices,
   output logic        access_write,
   output logic [9:0]  access_addr,
   output logic [31:0] access_wdata,
@@ -57,7 +58,7 @@ module cse_cfg_rx #(
   logic        second_q;
   logic        second_write_q;
   logic [9:0]  second_addr_q;
-  logic [7:0]  second_slices_q;
+  logic [SLICES-1:0] second_slices_q;
   logic        second_clk;
   logic        waiting_q;
   logic        busy_q;
@@ -67,9 +68,11 @@ module cse_cfg_rx #(
 
   // Decoded command word
   logic [3:0]  opcode;
-  logic [7:0]  one_slice;
-  logic [7:0]  write_slices;
+  logic [SLICES-1:0] one_slice;
+  logic [SLICES-1:0] write_slices;
   logic        class_bad;
+  logic        slice_bad;
+  logic        command_slice_bad;
   logic [9:0]  threshold_addr;
   logic [9:0]  class_addr;
 
@@ -80,7 +83,7 @@ module cse_cfg_rx #(
   logic        first_write;
   logic [9:0]  first_addr;
   logic [31:0] first_wdata;
-  logic [7:0]  first_slices;
+  logic [SLICES-1:0] first_slices;
   logic        issue_second;
   logic        accept_snapshot;
 
@@ -119,10 +122,13 @@ module cse_cfg_rx #(
 
   // Decode fields
   assign opcode = word_q[31:28];
-  assign one_slice = 8'b1 << word_q[27:25];
+  assign one_slice = SLICES'(1) << word_q[27:25];
   assign class_bad = 32'(word_q[23:20]) >= THRESHOLD_CLASSES;
+  // Reads ignore bit 24, so a read always names one slice
+  assign slice_bad = 32'(word_q[27:25]) >= SLICES;
   assign class_addr = {2'b10, word_q[15:8]};
-  assign write_slices = command_q[5] ? 8'hFF : 8'b1 << command_q[8:6];
+  assign write_slices = command_q[5] ? '1 : SLICES'(1) << command_q[8:6];
+  assign command_slice_bad = !command_q[5] && 32'(command_q[8:6]) >= SLICES;
   assign threshold_addr = {4'b0000, command_q[4:1], command_q[0], 1'b1};
 
   // Act on the word; a command executes at its last word
@@ -133,7 +139,7 @@ module cse_cfg_rx #(
     first_write = 1'b0;
     first_addr = 10'b0;
     first_wdata = 32'b0;
-    first_slices = 8'b0;
+    first_slices = '0;
     issue_second = 1'b0;
     accept_snapshot = 1'b0;
     job_valid = 1'b0;
@@ -146,7 +152,7 @@ module cse_cfg_rx #(
         end
         READ_THRESHOLD: begin
           job_valid = 1'b1;
-          if (class_bad) begin
+          if (class_bad || slice_bad) begin
             job_word = {opcode, BAD_ARGUMENT, 24'b0};
           end else begin
             job_kind = JOB_THRESHOLD;
@@ -158,7 +164,7 @@ module cse_cfg_rx #(
         end
         WRITE_CLASS: begin
           job_valid = 1'b1;
-          if (class_bad) begin
+          if (class_bad || (!word_q[24] && slice_bad)) begin
             job_word = {opcode, BAD_ARGUMENT, 24'b0};
           end else if (word_busy_q) begin
             job_word = {opcode, BUSY, 24'b0};
@@ -167,15 +173,19 @@ module cse_cfg_rx #(
             first_write = 1'b1;
             first_addr = class_addr;
             first_wdata = {28'b0, word_q[23:20]};
-            first_slices = word_q[24] ? 8'hFF : one_slice;
+            first_slices = word_q[24] ? '1 : one_slice;
           end
         end
         READ_CLASS: begin
           job_valid = 1'b1;
-          job_kind = JOB_CLASS;
-          first_valid = 1'b1;
-          first_addr = class_addr;
-          first_slices = one_slice;
+          if (slice_bad) begin
+            job_word = {opcode, BAD_ARGUMENT, 24'b0};
+          end else begin
+            job_kind = JOB_CLASS;
+            first_valid = 1'b1;
+            first_addr = class_addr;
+            first_slices = one_slice;
+          end
         end
         SNAPSHOT: begin
           if (word_busy_q) begin
@@ -201,7 +211,7 @@ module cse_cfg_rx #(
     if (word_valid_q && position_q == 2'd2) begin
       job_valid = 1'b1;
       job_word = {WRITE_THRESHOLD, OK, 24'b0};
-      if (32'(command_q[4:1]) >= THRESHOLD_CLASSES) begin
+      if (32'(command_q[4:1]) >= THRESHOLD_CLASSES || command_slice_bad) begin
         job_word = {WRITE_THRESHOLD, BAD_ARGUMENT, 24'b0};
       end else if (word_busy_q) begin
         job_word = {WRITE_THRESHOLD, BUSY, 24'b0};

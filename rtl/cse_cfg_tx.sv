@@ -1,6 +1,8 @@
 // Configuration transmitter
 
-module cse_cfg_tx (
+module cse_cfg_tx #(
+  parameter int SLICES = 8
+) (
   input  logic        clk,
   input  logic        stop,
   input  logic        rst,
@@ -16,7 +18,7 @@ module cse_cfg_tx (
   input  logic [31:0] read_data,
   input  logic        snap,
   input  logic [15:0] snap_number,
-  input  logic [7:0]  snap_done,
+  input  logic [SLICES-1:0] snap_done,
   input  logic        busy,
   output logic        done_accepted
 );
@@ -40,7 +42,7 @@ module cse_cfg_tx (
   logic        read_second_clk;
 
   // Snapshot completion
-  logic [7:0]  arrived_q;
+  logic [SLICES-1:0] arrived_q;
   logic        awaiting_q;
   logic        done_pending_q;
   logic        all_arrived;
@@ -122,12 +124,12 @@ module cse_cfg_tx (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      arrived_q <= 8'b0;
+      arrived_q <= '0;
       awaiting_q <= 1'b0;
       done_pending_q <= 1'b0;
     end else begin
       if (snap) begin
-        arrived_q <= 8'b0;
+        arrived_q <= '0;
       end else if (awaiting_q) begin
         arrived_q <= arrived_q | snap_done;
       end

@@ -1,36 +1,38 @@
 // Snapshot and register access broadcast
 
-module cse_snap_bcast (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            scan_en,
-  input  logic            snap,
-  input  logic            access_valid,
-  input  logic [7:0]      access_slices,
-  input  logic            access_write,
-  input  logic [9:0]      access_addr,
-  input  logic [31:0]     access_wdata,
-  output logic [7:0]      slice_snap_start,
-  output logic [7:0]      slice_cfg_valid,
-  output logic [7:0]      slice_cfg_write,
-  output logic [7:0][9:0] slice_cfg_addr,
-  output logic [7:0][31:0] slice_cfg_wdata,
-  input  logic [7:0]      slice_snap_done,
-  input  logic [7:0]      slice_sweep_busy,
-  input  logic [7:0]      slice_cfg_rvalid,
-  input  logic [7:0][31:0] slice_cfg_rdata,
-  output logic [7:0]      snap_done,
-  output logic            sweeps_done,
-  output logic            read_valid,
-  output logic [31:0]     read_data
+module cse_snap_bcast #(
+  parameter int SLICES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   snap,
+  input  logic                   access_valid,
+  input  logic [SLICES-1:0]      access_slices,
+  input  logic                   access_write,
+  input  logic [9:0]             access_addr,
+  input  logic [31:0]            access_wdata,
+  output logic [SLICES-1:0]      slice_snap_start,
+  output logic [SLICES-1:0]      slice_cfg_valid,
+  output logic [SLICES-1:0]      slice_cfg_write,
+  output logic [SLICES-1:0][9:0] slice_cfg_addr,
+  output logic [SLICES-1:0][31:0] slice_cfg_wdata,
+  input  logic [SLICES-1:0]      slice_snap_done,
+  input  logic [SLICES-1:0]      slice_sweep_busy,
+  input  logic [SLICES-1:0]      slice_cfg_rvalid,
+  input  logic [SLICES-1:0][31:0] slice_cfg_rdata,
+  output logic [SLICES-1:0]      snap_done,
+  output logic                   sweeps_done,
+  output logic                   read_valid,
+  output logic [31:0]            read_data
 );
 
-  localparam int SLICES = 8;
-  localparam int COLUMNS = 4;
+  // One column for each north and south pair
+  localparam int COLUMNS = SLICES / 2;
 
   // West stage
   logic        west_snap_q;
-  logic [7:0]  west_valid_q;
+  logic [SLICES-1:0] west_valid_q;
   logic        west_write_q;
   logic [9:0]  west_addr_q;
   logic [31:0] west_wdata_q;
@@ -64,7 +66,7 @@ module cse_snap_bcast (
       west_valid_q <= '0;
     end else begin
       west_snap_q <= snap;
-      west_valid_q <= access_valid ? access_slices : 8'b0;
+      west_valid_q <= access_valid ? access_slices : '0;
     end
   end
 
