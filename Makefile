@@ -17,6 +17,9 @@ $(call run_dir,cse_slice)/synth/synth.v: $(SLICE_DIR)/synth/synth.v
 
 $(call run_dir,cse_top)/synth/synth.v: $(TOP_DIR)/synth/synth.v
 	@:
+
+$(call run_dir,cse_top4)/synth/synth.v: $(TOP4_DIR)/synth/synth.v
+	@:
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -181,8 +184,10 @@ sim-bad: $(SIM_DIR)/files.f
 # Each check runs on the placed databases and netlists unless CHECK_STAGE names a later stage. They are read as
 # they stand, so run make place first.
 CHECK_STAGE ?= place
-# The checks read the base-layer top, or the ECO'd top with CHECK_TOP=cse_top-$(REVISION)-eco1
-CHECK_TOP ?= cse_top$(GRADE_TAG)-$(REVISION)
+# The checks read the base-layer top, or the ECO'd top with CHECK_TOP=cse_top-$(REVISION)-eco1. TOP_LEVEL=cse_top4
+# runs them on the four-slice top.
+TOP_LEVEL ?= cse_top
+CHECK_TOP ?= $(TOP_LEVEL)$(GRADE_TAG)-$(REVISION)
 TOP_RUN_DIR = $(RUN_ROOT)/$(CHECK_TOP)
 CHECK_DIR = build/checks$(patsubst cse_top%,%,$(CHECK_TOP))
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell

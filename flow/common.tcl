@@ -42,7 +42,7 @@ proc read_physical {} {
   foreach master $macro_masters {
     read_lef $lef_dir/$master.lef
   }
-  if {$level eq "cse_top"} {
+  if {$level ne "cse_slice"} {
     read_lef [slice_abstract_dir]/cse_slice.lef
   }
 }
@@ -71,7 +71,7 @@ proc read_cell_views {corner {scene {}}} {
 proc read_timing_views {corner} {
   global level
   read_cell_views $corner
-  if {$level eq "cse_top"} {
+  if {$level ne "cse_slice"} {
     read_liberty [slice_abstract_dir]/cse_slice.$corner.lib
   }
 }
@@ -83,7 +83,7 @@ proc read_repair_corners {{corners {slow fast}}} {
   define_corners {*}$corners
   foreach corner $corners {
     read_cell_views $corner $corner
-    if {$level eq "cse_top"} {
+    if {$level ne "cse_slice"} {
       read_liberty -corner $corner [slice_abstract_dir]/cse_slice.$corner.lib
     }
   }
@@ -383,7 +383,7 @@ proc clock_lines {} {
       if {$corner eq "slow"} {
         set slow_slew $slew
       }
-      if {$level ne "cse_top" || [get_name $clock] ne "clk"} continue
+      if {$level eq "cse_slice" || [get_name $clock] ne "clk"} continue
       set offsets {}
       foreach inst [find_blocks cse_slice] {
         set pin [get_pins [$inst getName]/clk]

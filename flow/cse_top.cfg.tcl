@@ -169,4 +169,6 @@ set check_hold_buffer BUFx2_ASAP7_75t_R
 set check_chain_count {clk 3 clk_export 1}
 set check_chain_imbalance 1
 set check_channel_max 12.0
+# Keep every M5 strap 0.3 um or more from the update pins of the top and of the slices
+set check_strap_clearance 0.3
 set check_top_layer M7

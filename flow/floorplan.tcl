@@ -181,24 +181,29 @@ if {$level eq "cse_slice"} {
 
 } else {
 
-  # Find the slices
+  # Find the slices, the first half in the north row
   set slices [find_blocks cse_slice]
-  if {[llength $slices] != 8} {
-    error "floorplan: found [llength $slices] slices, expected 8"
+  set columns [expr {[llength $slices] / 2}]
+  if {[llength $slices] ni {4 8}} {
+    error "floorplan: found [llength $slices] slices, expected 4 or 8"
   }
   set slice_width [width_of [lindex $slices 0]]
   set slice_height [height_of [lindex $slices 0]]
 
-  # Center both slice rows across the die
+  # Center both slice rows across the die, or start them at the west origin that the level sets
   set pitch [expr {$slice_width + $floorplan_channel}]
-  set west_x [expr {$core_lx + ($core_ux - $core_lx - 3 * $pitch - $slice_width) / 2}]
+  if {[info exists floorplan_west_x]} {
+    set west_x $floorplan_west_x
+  } else {
+    set west_x [expr {$core_lx + ($core_ux - $core_lx - ($columns - 1) * $pitch - $slice_width) / 2}]
+  }
   set north_y [expr {$core_uy - $floorplan_strip - $slice_height}]
   set south_y [expr {$core_ly + $floorplan_strip}]
   foreach inst $slices {
     regexp {(\d+)\D*$} [$inst getName] -> index
-    set column [expr {$index % 4}]
+    set column [expr {$index % $columns}]
     set x [expr {$west_x + $column * $pitch}]
-    if {$index < 4} {
+    if {$index < $columns} {
       place_block $inst $x $north_y R0 $floorplan_block_grid $row_height
     } else {
       place_block $inst $x $south_y MX $floorplan_block_grid $row_height
@@ -222,7 +227,7 @@ if {$level eq "cse_slice"} {
       if {$pin_x eq ""} {
         error "floorplan: $name reaches no slice pin"
       }
-      set pin_y [expr {$index < 4 ? $die_uy : $die_ly}]
+      set pin_y [expr {$index < $columns ? $die_uy : $die_ly}]
       place_pin -pin_name $name -layer $pin_layer_v -location [list $pin_x $pin_y] -force_to_die_boundary
     }
 

@@ -49,15 +49,24 @@ GRADE_TAG := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
 GRADE_CFG_cse_slice := $(if $(GRADE_TAG),flow/cse_slice$(GRADE_TAG).cfg.tcl)
 GRADE_CFG_cse_top := $(if $(GRADE_TAG),flow/cse_top$(GRADE_TAG).cfg.tcl)
 
+# Four-slice top
+# cse_top4 is built in the 1.125 GHz grade only, and has no grade settings. Its settings file reads the eight-slice top's first and changes only
+# what it names, so its stages depend on both files.
+BASE_CFG_cse_top4 := flow/cse_top.cfg.tcl
+GRADE_CFG_cse_top4 :=
+
 run_dir = $(RUN_ROOT)/$(1)$(GRADE_TAG)-$(REVISION)
 NETLIST_cse_slice ?= $(call run_dir,cse_slice)/synth/synth.v
 NETLIST_cse_top ?= $(call run_dir,cse_top)/synth/synth.v
+NETLIST_cse_top4 ?= $(call run_dir,cse_top4)/synth/synth.v
 SDC_cse_slice ?= constraints/cse_slice$(GRADE_TAG).func.sdc
 SDC_cse_top ?= constraints/cse_top$(GRADE_TAG).func.sdc
+SDC_cse_top4 ?= constraints/cse_top4.func.sdc
 SLICE_ABSTRACT ?= $(call run_dir,cse_slice)/abstract
 SLICE_VIEWS := $(SLICE_ABSTRACT)/cse_slice.lef $(SLICE_ABSTRACT)/cse_slice.slow.lib
 VIEWS_cse_slice :=
 VIEWS_cse_top := $(SLICE_VIEWS)
+VIEWS_cse_top4 := $(SLICE_VIEWS)
 
 DERIVE_PINS ?= 0
 stage_env = LEVEL=$(1) REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$(call run_dir,$(1)) FLOW_THREADS=$(FLOW_THREADS) DERIVE_PINS=$(DERIVE_PINS) \
@@ -79,7 +88,7 @@ endef
 # The stamp changes only with the content of the inputs and settings, so new dates alone redo nothing.
 define write_stamp
 @mkdir -p $(dir $@)
-@{ md5sum $(filter-out FORCE %.cfg.tcl,$^); grep -hE '^set (design|$(2))_' flow/$(1).cfg.tcl $(GRADE_CFG_$(1)); } > $@.new
+@{ md5sum $(filter-out FORCE %.cfg.tcl,$^); grep -hE '^set (design|$(2))_' $(BASE_CFG_$(1)) $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)); } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1)$(GRADE_TAG)-$(REVISION) $(notdir $(basename $@)): inputs changed"; fi
 endef
 
@@ -91,7 +100,7 @@ $(call run_dir,$(1))/$(2).odb: $(call run_dir,$(1))/stamps/$(2).sum
 	$$(call run_stage,$(1),$(2),,$(2))
 
 $(call run_dir,$(1))/stamps/$(2).sum: $(call stage_input,$(1),$(2)) flow/$(2).tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) $(if $(filter floorplan,$(2)),$(wildcard views/$(1).pins)) FORCE
+    $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) $(if $(filter floorplan,$(2)),$(wildcard views/$(1).pins)) FORCE
 	$$(call write_stamp,$(1),$(settings_$(2)))
 endef
 
@@ -103,17 +112,17 @@ $(call run_dir,$(1))/reports/place_summary.txt: $(call run_dir,$(1))/stamps/repo
 	$$(call run_stage,$(1),report,,report)
 
 $(call run_dir,$(1))/stamps/report.sum: $(call run_dir,$(1))/place.odb flow/report.tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+    $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call write_stamp,$(1),report)
 
 $(call run_dir,$(1))/reports/check_floorplan.txt: $(call run_dir,$(1))/place.odb scripts/check_floorplan.tcl \
-    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1))
+    $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1))
 	@echo "$(1)$(GRADE_TAG)-$(REVISION): checking floorplan and scan"
 	@$(call stage_env,$(1)) DATABASE=$(call run_dir,$(1))/place.odb $$(call pnr_run,scripts/check_floorplan.tcl,$$@.log) \
 	  > /dev/null 2>&1 || { grep -E '^(PASS|FAIL)|passed|rror' $$@.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $$@.log | tee $$@
 
-runs/$(1)$(GRADE_TAG)-$(REVISION).%.png: $(call run_dir,$(1))/%.odb flow/picture.tcl flow/$(1).cfg.tcl $(GRADE_CFG_$(1))
+runs/$(1)$(GRADE_TAG)-$(REVISION).%.png: $(call run_dir,$(1))/%.odb flow/picture.tcl $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1))
 	@echo "$(1)$(GRADE_TAG)-$(REVISION): drawing $$@"
 	@$(call stage_env,$(1)) PICTURE=$$@ PICTURE_STAGE=$$* QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl \
 	  > $(call run_dir,$(1))/logs/picture.log 2>&1 || { tail -n 20 $(call run_dir,$(1))/logs/picture.log; exit 1; }
@@ -121,6 +130,7 @@ endef
 
 $(eval $(call level_rules,cse_slice))
 $(eval $(call level_rules,cse_top))
+$(eval $(call level_rules,cse_top4))
 
 # Write the slice views
 $(SLICE_ABSTRACT)/cse_slice.slow.lib: $(call run_dir,cse_slice)/stamps/abstract.sum
@@ -149,8 +159,10 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KI
 KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEFS_cse_slice := $(KIT_LEFS)
 LEFS_cse_top := $(KIT_LEFS) $(SLICE_ABSTRACT)/cse_slice.lef
+LEFS_cse_top4 := $(LEFS_cse_top)
 GDS_cse_slice := $(KIT_GDS)
 GDS_cse_top := $(KIT_GDS) $(call run_dir,cse_slice)/final.gds
+GDS_cse_top4 := $(GDS_cse_top)
 
 # The kit ships no layout for the fake memories, so their cells stay empty.
 # The final layout is the one that repeater recovery hands on.
@@ -168,6 +180,7 @@ endef
 
 $(eval $(call gds_rules,cse_slice))
 $(eval $(call gds_rules,cse_top))
+$(eval $(call gds_rules,cse_top4))
 
 # Write the final netlist and parasitics
 define extract_rules
@@ -175,12 +188,13 @@ $(call run_dir,$(1))/final.v $(call run_dir,$(1))/final.spef &: $(call run_dir,$
 	$$(call run_stage,$(1),extract,,extract)
 
 $(call run_dir,$(1))/stamps/extract.sum: $(call run_dir,$(1))/final.odb flow/extract.tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(VIEWS_$(1)) FORCE
+    $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call write_stamp,$(1),route)
 endef
 
 $(eval $(call extract_rules,cse_slice))
 $(eval $(call extract_rules,cse_top))
+$(eval $(call extract_rules,cse_top4))
 
 # Name the targets
 .PHONY: slice-cts slice-route slice-eco slice-gds slice-extract top-cts top-route top-eco top-gds top-extract
@@ -209,6 +223,30 @@ top-eco: $(call run_dir,cse_top)/eco.odb
 top-gds: $(call run_dir,cse_top)/final.gds
 
 top-extract: $(call run_dir,cse_top)/final.spef
+
+.PHONY: top4-place top4-cts top4-route top4-eco top4-recover top4-gds top4-extract top4-check top4-picture
+top4-place: $(call run_dir,cse_top4)/reports/place_summary.txt
+	@cat $<
+
+top4-cts: $(call run_dir,cse_top4)/cts.odb
+	@cat $(call run_dir,cse_top4)/reports/cts_summary.txt
+
+top4-route: $(call run_dir,cse_top4)/route.odb
+	@cat $(call run_dir,cse_top4)/reports/route_summary.txt
+
+top4-eco: $(call run_dir,cse_top4)/eco.odb
+	@cat $(call run_dir,cse_top4)/reports/eco_summary.txt
+
+top4-recover: $(call run_dir,cse_top4)/recover.odb
+	@cat $(call run_dir,cse_top4)/reports/recover_summary.txt
+
+top4-gds: $(call run_dir,cse_top4)/final.gds
+
+top4-extract: $(call run_dir,cse_top4)/final.spef
+
+top4-check: $(call run_dir,cse_top4)/reports/check_floorplan.txt
+
+top4-picture: runs/cse_top4-$(REVISION).place.png
 
 .PHONY: slice-place top-place slice-abstract slice-check top-check slice-picture top-picture place-pictures final-pictures \
   check-floorplan-bad check-flow-bad FORCE
@@ -241,6 +279,21 @@ check-floorplan-bad: $(call run_dir,cse_slice)/bad.odb
 	else \
 	  grep -E '^FAIL' $<.log; echo "check-floorplan-bad: the check failed as it must"; \
 	fi
+
+# Move the four-slice top's slices to an origin of 8.64 um and one west pin a track north
+$(call run_dir,cse_top4)/bad.odb: $(call run_dir,cse_top4)/place.odb tests/cases/floorplan_bad_top4.tcl
+	@$(call stage_env,cse_top4) $(call pnr_run,tests/cases/floorplan_bad_top4.tcl,$(call run_dir,cse_top4)/logs/bad.log) \
+	  > /dev/null 2>&1 || { tail -n 20 $(call run_dir,cse_top4)/logs/bad.log; exit 1; }
+
+.PHONY: check-floorplan-top4-bad
+check-floorplan-top4-bad: $(call run_dir,cse_top4)/bad.odb
+	@echo "cse_top4-$(REVISION): checking a floorplan with the slices at x = 8.64 um and a moved west pin, which must fail"
+	@log=$<.log; if $(call stage_env,cse_top4) DATABASE=$< $(call pnr_run,scripts/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $$log; echo "check-floorplan-top4-bad: the check passed a damaged floorplan"; exit 1; fi; \
+	  grep -E '^FAIL' $$log; \
+	  [ "$$(grep -c '^FAIL' $$log)" -eq 2 ] && grep -q '^FAIL strap clearance:' $$log && grep -q '^FAIL west pins:.*[{ ]clk ' $$log || \
+	    { echo "check-floorplan-top4-bad: the check did not fail on the straps and the west pin alone"; exit 1; }; \
+	  echo "check-floorplan-top4-bad: the check failed as it must"
 
 # Feed bad inputs to the flow checks
 check-flow-bad: $(call run_dir,cse_slice)/place.odb tests/cases/flow_bad_inputs.tcl

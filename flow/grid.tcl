@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-if {$level eq "cse_top"} {
+if {$level ne "cse_slice"} {
 
   # Add M7 straps
   add_pdn_stripe -grid core -layer M7 -width [dict get $grid_m7 width] -spacing [dict get $grid_m7 spacing] \

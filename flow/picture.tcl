@@ -13,7 +13,7 @@ foreach vt {L R SL} {
 foreach master {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256} {
   read_lef $lef_dir/$master.lef
 }
-if {$level eq "cse_top"} {
+if {$level ne "cse_slice"} {
   set abstract [expr {[info exists ::env(SLICE_ABSTRACT)] ? $::env(SLICE_ABSTRACT) : "build/cse_slice-$revision/abstract"}]
   read_lef $abstract/cse_slice.lef
 }

@@ -8,12 +8,13 @@ $(call run_dir,$(1))/recover.odb $(call run_dir,$(1))/recover.def &: $(call run_
 	$$(call run_stage,$(1),recover,,recover)
 
 $(call run_dir,$(1))/stamps/recover.sum: $(call run_dir,$(1))/eco.odb flow/recover.tcl flow/common.tcl \
-    flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+    $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call write_stamp,$(1),$(settings_recover))
 endef
 
 $(eval $(call recover_rules,cse_slice))
 $(eval $(call recover_rules,cse_top))
+$(eval $(call recover_rules,cse_top4))
 
 # Copy the recovery's layout to the final one
 # The copy is made only where the contents differ, so that an unchanged layout redoes nothing after it.

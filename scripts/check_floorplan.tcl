@@ -174,6 +174,7 @@ proc pin_side {bterm} {
 }
 
 set slice_bounds {}
+set slice_columns [expr {[llength $blocks] / 2}]
 foreach inst $blocks {
   if {[regexp {(\d+)\D*$} [$inst getName] -> index]} {
     dict set slice_bounds $index [box_microns [$inst getBBox]]
@@ -198,7 +199,7 @@ foreach bterm [[block] getBTerms] {
   } elseif {[regexp {^upd(\d)_} $name -> index]} {
     lassign [dict get $slice_bounds $index] lx ly ux uy
     lassign [box_microns [$bterm getBBox]] x1 y1 x2 y2
-    set wanted [expr {$index < 4 ? "north" : "south"}]
+    set wanted [expr {$index < $slice_columns ? "north" : "south"}]
     set ok [expr {$side eq $wanted && $x1 >= $lx && $x2 <= $ux}]
   } else {
     set wanted west
@@ -212,23 +213,23 @@ result [expr {[llength $misplaced] == 0}] "pin sides" \
   "[expr {$pins - [llength $misplaced]}] of $pins pins on their edge[expr {[llength $misplaced] ? ", first misplaced: [lrange $misplaced 0 4]" : ""}]"
 
 # Check slice rows and channels
-if {$level eq "cse_top"} {
+if {$level ne "cse_slice"} {
   set columns {}
   foreach inst $blocks {
     regexp {(\d+)\D*$} [$inst getName] -> index
     lassign [box_microns [$inst getBBox]] lx ly ux uy
     set north [expr {$ly > ($die_ly + $die_uy) / 2}]
-    set wanted [expr {$index < 4 ? "R0" : "MX"}]
-    result [expr {[$inst getOrient] eq $wanted && $north == ($index < 4)}] "orientation [$inst getName]" \
+    set wanted [expr {$index < $slice_columns ? "R0" : "MX"}]
+    result [expr {[$inst getOrient] eq $wanted && $north == ($index < $slice_columns)}] "orientation [$inst getName]" \
       "[$inst getOrient] in the [expr {$north ? "north" : "south"}] row"
-    dict lappend columns [expr {$index % 4}] [list $lx $ly $ux $uy]
+    dict lappend columns [expr {$index % $slice_columns}] [list $lx $ly $ux $uy]
   }
 
   # Measure channels between neighbours
   set widest 0.0
   set crowded 0
   foreach row {0 1} {
-    for {set column 1} {$column < 4} {incr column} {
+    for {set column 1} {$column < $slice_columns} {incr column} {
       lassign [lindex [dict get $columns [expr {$column - 1}]] $row] west_lx west_ly west_ux west_uy
       lassign [lindex [dict get $columns $column] $row] east_lx east_ly east_ux east_uy
       set widest [expr {max($widest, $east_lx - $west_ux)}]
@@ -242,6 +243,111 @@ if {$level eq "cse_top"} {
   }
   result [expr {$widest <= $check_channel_max && $crowded == 0}] "channels" \
     [format "widest %.3f um (at most %.1f), %d cells inside" $widest $check_channel_max $crowded]
+}
+
+# Check the M5 straps against the update pins
+# Each strap must keep its clearance from the top's update pins and from the slices' own, where the top's wires
+# enter the slices. A strap over a pin leaves the pin no way in.
+proc box_gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {max(0.0, max($ax1, $bx1) - min($ax2, $bx2))}]
+  set dy [expr {max(0.0, max($ay1, $by1) - min($ay2, $by2))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+if {$level ne "cse_slice" && [info exists check_strap_clearance]} {
+  set update_pins {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match upd* [$bterm getName]]} {
+      lappend update_pins [list [$bterm getName] [box_microns [$bterm getBBox]]]
+    }
+  }
+  foreach inst $blocks {
+    foreach iterm [$inst getITerms] {
+      if {[string match upd_* [[$iterm getMTerm] getName]]} {
+        lappend update_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" [box_microns [$iterm getBBox]]]
+      }
+    }
+  }
+  set straps {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M5" && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$net getName] [box_microns $box]]
+        }
+      }
+    }
+  }
+  set nearest Inf
+  set nearest_pair ""
+  foreach pin $update_pins {
+    lassign $pin pin_name pin_box
+    lassign $pin_box px1 py1 px2 py2
+    foreach strap $straps {
+      lassign $strap net_name strap_box
+      lassign $strap_box sx1 sy1 sx2 sy2
+      if {$sx1 - $px2 > $nearest || $px1 - $sx2 > $nearest} continue
+      set gap [box_gap $pin_box $strap_box]
+      if {$gap < $nearest} {
+        set nearest $gap
+        set nearest_pair [format "%s strap at x = %.3f to %.3f um and %s" $net_name $sx1 $sx2 $pin_name]
+      }
+    }
+  }
+  result [expr {[llength $update_pins] > 0 && [llength $straps] > 0 && $nearest >= $check_strap_clearance}] \
+    "strap clearance" [format "%d M5 straps and %d update pins, nearest %.3f um (at least %.2f), %s" \
+      [llength $straps] [llength $update_pins] $nearest $check_strap_clearance $nearest_pair]
+}
+
+# Check the west pins against a reference pin file
+if {[info exists check_west_pins]} {
+  set reference {}
+  set in [open $check_west_pins]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> name layer x1 y1 x2 y2]} {
+      error "check: $check_west_pins has a line that is not a pin: $line"
+    }
+    dict set reference $name [list $layer $x1 $y1 $x2 $y2]
+  }
+  close $in
+  set compared 0
+  set moved {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [string match upd* $name]} continue
+    incr compared
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] {*}[box_microns $box]]
+      }
+    }
+    if {![dict exists $reference $name]} {
+      lappend moved "$name (not in the reference)"
+      continue
+    }
+    lassign [dict get $reference $name] layer x1 y1 x2 y2
+    set ok [expr {[llength $boxes] == 1}]
+    if {$ok} {
+      lassign [lindex $boxes 0] box_layer bx1 by1 bx2 by2
+      foreach a [list $bx1 $by1 $bx2 $by2] b [list $x1 $y1 $x2 $y2] {
+        if {abs($a - $b) > 0.0005} {
+          set ok 0
+        }
+      }
+      set ok [expr {$ok && $box_layer eq $layer}]
+    }
+    if {!$ok} {
+      lappend moved "$name ([join $boxes {, }], reference $layer $x1 $y1 $x2 $y2)"
+    }
+  }
+  result [expr {$compared > 0 && [llength $moved] == 0}] "west pins" \
+    "[expr {$compared - [llength $moved]}] of $compared west-edge pins where $check_west_pins has them[expr {[llength $moved] ? ", first moved: [lrange $moved 0 2]" : ""}]"
 }
 
 # Trace the scan chains

@@ -21,7 +21,7 @@ if {[lsort [dict keys $resistance_values]] ne [lsort [dict keys $capacitance_val
 if {![file readable $database]} {
   error "correlate: cannot read $database"
 }
-if {$level eq "cse_top" && ![file readable [slice_abstract_dir]/cse_slice.slow.lib]} {
+if {$level ne "cse_slice" && ![file readable [slice_abstract_dir]/cse_slice.slow.lib]} {
   error "correlate: cannot read the slice's views in [slice_abstract_dir]"
 }
 file mkdir $out_dir

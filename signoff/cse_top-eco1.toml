@@ -12,6 +12,14 @@ synth = "$build/cse_top-$revision-eco1/synth/synth.v"
 def = "$build/cse_top-$revision-eco1/final.def"
 gds = "$build/cse_top-$revision-eco1/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/cse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cse_top.shift.sdc"]
+
 [frozen]
 start = "$build/cse_top-$revision-eco1/frozen.start.def"
 keep = ["base_layers", "pins", "outline"]

@@ -1,12 +1,5 @@
-# Skiddaw-CSE top, the settings of the base-layer and ECO'd configurations
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cse_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cse_top.shift.sdc"]
+# Skiddaw-CSE top, the settings of the base-layer, ECO'd and four-slice configurations
+# Each configuration names its own modes, since the four-slice top has constraints of its own.
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -11,3 +11,11 @@ build = "build"
 synth = "$build/cse_top-$revision/synth/synth.v"
 def = "$build/cse_top-$revision/final.def"
 gds = "$build/cse_top-$revision/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cse_top.shift.sdc"]
