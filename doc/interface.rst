@@ -5,7 +5,7 @@ Skiddaw-CSE counts bytes and packets for the 64 ports of the switch, in eight sl
 through eight update ports, configure thresholds and classes and start snapshots through a 32-bit configuration channel,
 and receive the exported deltas as framed records on a 128-bit export stream. This document gives everything that is
 seen at the ports of ``cse_top`` and of ``cse_slice``, and it is the reference from which the testbench and the reference
-model are written.
+model are written. The four-slice engine ``cse_top4`` differs only as `Four-slice engine`_ gives.
 
 A *transfer* on a valid/ready interface completes at a rising edge of its clock where both ``valid`` and ``ready`` are
 high. Cycle numbers count rising edges of ``clk`` unless the export clock is named. Every valid/ready interface follows
@@ -391,3 +391,39 @@ The drain port loads the next beat of a staged frame without waiting for ``drain
 has been started, and ``drain_valid`` is low, ``drain_valid`` is high within 3 cycles whatever the level of
 ``drain_ready``. The 3 cycles cover a row read of the staging buffer that waits behind two packer writes. A beat and its
 ``drain_last`` are held unchanged until the beat is accepted.
+
+Four-slice engine
+-----------------
+
+``cse_top4`` is the engine of the 25.6 Tb/s switch: four slices of 256 counters for its 32 ports, behind the same
+configuration channel and export stream. Everything above holds for it with four slices in place of eight, and this
+section gives only what differs.
+
+========================= ====== =========== ==========================================================
+Port                      Dir    Clock       Meaning
+========================= ====== =========== ==========================================================
+``updK_*``                \-     clk         As above, for K = 0 to 3 only
+``scan_in[19:0]``         in     \-          Scan chain inputs
+``scan_out[19:0]``        out    \-          Scan chain outputs
+Every other port          \-     \-          As above
+========================= ====== =========== ==========================================================
+
+Scan chains 4K to 4K+3 run through slice K. Chains 16 to 18 hold the top's ``clk`` registers and chain 19 its
+``clk_export`` registers.
+
+Slices 0 and 1 form the north row and slices 2 and 3 the south row. The rates and latencies are unchanged: one update a
+cycle at each slice outside scans and three in four during a scan, at most 1,040 cycles from the acceptance of a
+SNAPSHOT to its done status, ``snap_start`` at all four slices at the same edge, and the 5-cycle update latency. The
+done status waits for all four slices. Records, frames, the CRC and the configuration words keep their formats, and
+the slice field of a command, a record header or a frame header keeps its width and carries 0 to 3.
+
+A threshold or class command can name a slice that does not exist. It is answered like a class out of range:
+
+- READ_THRESHOLD or READ_CLASS with slice 4 to 7, whatever bit 24 holds (reads ignore it): one BAD_ARGUMENT word and
+  no data words;
+- WRITE_THRESHOLD or WRITE_CLASS with slice 4 to 7 and bit 24 clear: one BAD_ARGUMENT word, sent after the two data
+  words of WRITE_THRESHOLD have been taken;
+- in both cases BAD_ARGUMENT is reported before BUSY, no slice is accessed, and the next command is taken as usual.
+
+A write with bit 24 set reaches all four slices and ignores the slice field, and SNAPSHOT and READ_STATUS ignore it
+too.

@@ -540,3 +540,94 @@ Reach limit             30 um over every cell of the top    the field check's re
 
 ``make GRADE=1200 check-spares-strips-bad`` removes the strip cluster nearest slice 4's first update pin from a copy
 of the final layout, and the reach item must then fail alone.
+
+Four-slice derivative
+---------------------
+
+The 25.6 Tb/s member of the switch family has 32 ports of 800G, and its engine has four slices. It reuses release
+1.1's 1.125 GHz slice unchanged as a hard macro (``cse_slice-base`` and ``cse_slice-varlen``, whose GDS, netlists and
+parasitics equal views/release-1.1.sums) and adds a top of its own, ``cse_top4``, in a new outline. It closes at the
+1.125 GHz grade's clocks, corners, uncertainty and OCV, in both revisions, and is built from the fixed RTL, so it
+needs no ECO. Its configurations are ``cse_top4-base`` and ``cse_top4-varlen``, laid out with ``make top4-gds`` into
+folders of those names from constraints/cse_top4.*.sdc. flow/cse_top4.cfg.tcl reads the eight-slice top's settings
+and changes only what it names.
+
+================ =================================== ================ ============== ==================================
+Level            Module                              Instances        Planned cells  Sign-off configuration
+================ =================================== ================ ============== ==================================
+Slice            ``cse_slice`` (release 1.1)         ``u_slice0`` to  as released    ``cse_slice-base``,
+                                                     ``u_slice3``                    ``cse_slice-varlen``
+Top              ``cse_top4`` (own logic only)       1                12,000         ``cse_top4-base``,
+                                                                                     ``cse_top4-varlen``
+================ =================================== ================ ============== ==================================
+
+RTL
+~~~
+
+``cse_top4`` instantiates four slices, two merge nodes and the eight-slice top's shared units. The units whose width
+follows the slice count take a parameter ``SLICES``: the receiver ``cse_cfg_rx`` (access vector and the slice check),
+the transmitter ``cse_cfg_tx`` (the done pulses it collects) and the broadcast ``cse_snap_bcast`` (one column of
+registers for each north and south pair). The broadcast keeps its three register stages, so ``snap_start`` still
+reaches every slice three edges after the accepting edge. At four slices the receiver answers a threshold or class
+command to slice 4 to 7 with BAD_ARGUMENT (see *Skiddaw-CSE interface*, section "Four-slice engine").
+
+The eight-slice tops of both grades are released mask sets, so they read release 1.1's copies of those three files
+from rtl/release-1.1, as the base-layer tops read the release 1.0 decoder from rtl/release-1.0. Their synthesized
+netlists are byte-identical to the release builds'. The first synthesis of ``cse_top4`` gave 11,549 cells in both
+revisions, 5,324 of them flops and 59 clock gates, 3.8% under the planned 12,000, so the plan stands. The eight-slice
+top has 16,802 cells. The difference is two merge nodes and the broadcast's registers for four slices and two
+columns.
+
+Floorplan
+~~~~~~~~~
+
+The outline keeps the eight-slice top's height, strips, spine and channel and takes the width of two slices:
+
+================================ ==========================================================================
+Dimension                        Derivation
+================================ ==========================================================================
+Width 339.136 um                 2 x 156.816 um slices, one 7.344 um channel, 9.072 and 9.088 um at the
+                                 west and east ends, as in the eight-slice top
+Height 216 um                    2 x 88 um slices, the 30 um spine, 2 x 5 um strips
+Area 73,253 um2                  an aspect of 1.57:1, under the limit of 73,300 um2
+Slice origins x = 9.072 and      the eight-slice top's first two columns, 164.16 um (38 M5 strap pitches)
+173.232 um                       apart, so the M5 straps keep their offset against every update pin
+================================ ==========================================================================
+
+Centering the slices and snapping them to the 0.432 um grid would also give 9.072 um at this width, but a width of
+338.976 um (the margins left out) would snap them to 8.64 um, where a VSS strap runs 0.19 um from ``upd_index[4]``
+of every slice. The floorplan therefore sets the west origin (``floorplan_west_x``) instead of deriving it, and the
+floorplan check holds every M5 strap at least 0.3 um from every update pin of the top and of its slices (0.360 um in
+both revisions).
+
+Configuration, export, clock, reset and scan pins keep the eight-slice top's positions on the west edge, so that the
+management and DMA routes of the 51.2 Tb/s floorplan carry over. views/cse_top4.pins is written by
+scripts/top4_pins.py from views/cse_top.pins: every west-edge pin keeps its shape, slices 0 and 1 keep their update
+pins, and slices 2 and 3 (south, columns 0 and 1) take those of the eight-slice slices 4 and 5. The floorplan check
+compares every west-edge pin with views/cse_top.pins. ``make check-floorplan-top4-bad`` moves the slices to x = 8.64
+um and one west pin a track north, and the check must fail on the straps and the pin alone.
+
+The spine keeps the configuration, framing, CRC and export FIFO at its west end and the two merge nodes under their
+columns. It is half as long, so its west half holds most of the top's cells, and it was judged at placement and
+global routing first: the global routes of ``cse_top4-base`` use 6.6% of M2, 18.2% of M4 and 15.1% of M6 with no
+overflow, and the tightest gcell is at 104% of what detailed routing can fill (0.0% of the die above 100%), against
+111% and 0.2% in the eight-slice top.
+
+Power grid, budgets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the eight-slice top's (M5 and M6 straps at 4.32 um, M7 straps of each supply 5 um apart over the
+slices), and the IR-drop limits stay at 2% at the top and 1% in the slice. The ports and budgets are those of the
+eight-slice top for slices 0 to 3: update inputs 445 ps, ``updK_ready`` 400 ps, configuration 360 ps, export 450 ps
+and ``exp_ready`` 450 ps. The slice is the released one, so its own budgets do not change. The reset and crossing
+bounds stay at one core period (888 ps). Scan has 20 chains: ``scan_in[4K+3:4K]`` of slice K, chains 16 to 18 of the
+top on ``clk`` and chain 19 on ``clk_export``.
+
+Spare cells
+~~~~~~~~~~~
+
+The top's spine keeps the eight-slice grid of clusters (two rows 15.12 um apart, 30.24 um along the spine), which
+gives 22 clusters at this width. Both strips get a row of the small strip clusters of the 1.2 GHz grade, at 47.52 um
+from x = 27.0 um, which centres seven clusters a strip on the die and puts every cell of the top within 29.3 um of a
+cluster (the worst point is the die's south-west corner). The field is 22 spine and 14 strip clusters, 33.36 um2, and
+the reach check covers every cell of the top (``spares_reach_scope core``).
