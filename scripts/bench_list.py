@@ -20,6 +20,8 @@ def main():
         design = json.load(handle)
     bench = design["bench"]
     if sys.argv[2] == "files":
+        for define in bench.get("defines", []):
+            print("+define+" + define)
         for name in design["files"] + MODELS + bench["files"]:
             print(name)
     else:

@@ -22,7 +22,7 @@ compare-pins:
 	@test "$(words $(COMPARE_REVISIONS))" -eq 2 || { echo "compare-pins: COMPARE_REVISIONS must name two revisions"; exit 1; }
 	@mkdir -p $(COMPARE_DIR)
 	@failed=0; \
-	for level in cse_slice cse_top; do \
+	for level in cse_slice $(TOP_LEVEL); do \
 	  first=$(call compare_def,$${level},$(COMPARE_FIRST)); second=$(call compare_def,$${level},$(COMPARE_SECOND)); \
 	  out=$(COMPARE_DIR)/$${level}$(GRADE_TAG)-$(COMPARE_STAGE)-$(COMPARE_FIRST)-$(COMPARE_SECOND).txt; \
 	  echo "$$level: comparing the outline and pins of $$first and $$second"; \

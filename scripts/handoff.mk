@@ -1,20 +1,28 @@
 # Hand-off to the chip team
 
-HANDOFF_DIR ?= $(RUN_ROOT)/handoff$(GRADE_TAG)-$(REVISION)
+# TOP_LEVEL=cse_top4 hands off the four-slice engine, whose folders carry a 4 (handoff4-base).
+HANDOFF_NAME = handoff$(patsubst cse_top%,%,$(TOP_LEVEL))$(GRADE_TAG)-$(REVISION)
+HANDOFF_DIR ?= $(RUN_ROOT)/$(HANDOFF_NAME)
 HANDOFF_WORK = $(HANDOFF_DIR)-work
 HANDOFF_BAD_DIR = $(HANDOFF_DIR)-bad
 HANDOFF_ABSTRACT = $(call run_dir,cse_slice)/abstract
-HANDOFF_LEVELS := cse_slice cse_top
+HANDOFF_LEVELS := cse_slice $(TOP_LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 # The 1.125 GHz grade's released top is the ECO'd one, on the base layers of the spares' slices. The 1.2 GHz grade's
-# top has no ECO.
-HANDOFF_TOP ?= $(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1)
+# top and the four-slice top have no ECO.
+HANDOFF_TOP_cse_top = $(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1)
+HANDOFF_TOP_cse_top4 = cse_top4-$(REVISION)
+HANDOFF_TOP ?= $(HANDOFF_TOP_$(TOP_LEVEL))
+HANDOFF_SLICES_cse_top = 8
+HANDOFF_SLICES_cse_top4 = 4
+HANDOFF_PRODUCT_cse_top = Skiddaw-CSE, eight slices (cse_top), for the 51.2 Tb/s switch
+HANDOFF_PRODUCT_cse_top4 = Skiddaw-CSE, four slices (cse_top4), for the 25.6 Tb/s switch
 HANDOFF_GRADE_1125 = 1.125 GHz (core clock 888.89 ps)
 HANDOFF_GRADE_1200 = 1.2 GHz (core clock 833.33 ps)
 
 # Arguments: level
-handoff_folder = $(if $(filter cse_top,$(1)),$(HANDOFF_TOP),$(1)$(GRADE_TAG)-$(REVISION))
+handoff_folder = $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(1)$(GRADE_TAG)-$(REVISION))
 HANDOFF_PAIRS = $(foreach level,$(HANDOFF_LEVELS),$(level):$(call handoff_folder,$(level)))
 
 # Arguments: root, level
@@ -34,7 +42,7 @@ define handoff_sources
 $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_dir,$(1),$(level))/final.v:$(call handoff_level_dir,$(1),$(level))/final.odb \
   $(call handoff_level_dir,$(1),$(level))/final.spef:$(call handoff_level_dir,$(1),$(level))/final.odb \
   $(call handoff_level_dir,$(1),$(level))/final.gds:$(call handoff_level_dir,$(1),$(level))/final.def) \
-$(call handoff_level_dir,$(1),cse_top)/final.gds:$(1)/cse_slice$(GRADE_TAG)-$(REVISION)/final.gds \
+$(call handoff_level_dir,$(1),$(TOP_LEVEL))/final.gds:$(1)/cse_slice$(GRADE_TAG)-$(REVISION)/final.gds \
 $(foreach view,cse_slice.lef $(foreach corner,$(HANDOFF_CORNERS),cse_slice.$(corner).lib),\
   $(1)/cse_slice$(GRADE_TAG)-$(REVISION)/abstract/$(view):$(1)/cse_slice$(GRADE_TAG)-$(REVISION)/final.odb)
 endef
@@ -53,7 +61,7 @@ for pair in $(call handoff_sources,$(1)); do \
 endef
 
 # Check the merged layout
-# The top's cse_slice cell must be placed eight times and hold what the slice's own GDS holds.
+# The top's cse_slice cell must be placed once for each slice and hold what the slice's own GDS holds.
 define handoff_gds_program
 import sys
 import klayout.db as db
@@ -92,7 +100,7 @@ handoff_gds_check = $(PYTHON_EXE) -c "$$handoff_gds_program" $(1) $(2) $(3) $(4)
 # Arguments: level, view, mode, corner, constraints, output folder, work folder, log
 define handoff_run
 LEVEL=$(1) REVISION=$(REVISION) GRADE=$(GRADE) FLOW_THREADS=$(THREADS) \
-  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in cse_top) echo $(HANDOFF_TOP);; *) echo "$(1)""$(GRADE_TAG)-$(REVISION)";; esac) \
+  RUN_DIR=$(RUN_ROOT)/$$(case $(1) in $(TOP_LEVEL)) echo $(HANDOFF_TOP);; *) echo "$(1)""$(GRADE_TAG)-$(REVISION)";; esac) \
   SLICE_ABSTRACT=$(HANDOFF_ABSTRACT) VIEW=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) HANDOFF_DIR=$(6) HANDOFF_WORK=$(7) \
   COMMIT=$$commit $(call pnr_run,scripts/write_views.tcl,$(8)) > /dev/null 2>&1
 endef
@@ -104,30 +112,30 @@ handoff_report = { grep -E '^\[[0-9:]+\] |Error' $(1) | tail -n 12; echo "handof
 handoff: files = $(HANDOFF_WORK)/files
 handoff: logs = $(HANDOFF_WORK)/logs
 handoff:
-	@echo "handoff$(GRADE_TAG)-$(REVISION): checking the inputs in $(RUN_ROOT)"
+	@echo "$(HANDOFF_NAME): checking the inputs in $(RUN_ROOT)"
 	@$(call handoff_check_inputs,$(RUN_ROOT)) || { echo "handoff: an input is missing or stale"; exit 1; }
 	@rm -rf $(HANDOFF_WORK) && mkdir -p $(files) $(logs)
 	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit"; exit 1; }; \
 	  status=$$(git status --porcelain) || { echo "handoff: git status failed"; exit 1; }; \
-	  echo "$$commit$${status:+-dirty}" > $(HANDOFF_WORK)/commit; echo "handoff$(GRADE_TAG)-$(REVISION): commit $$(cat $(HANDOFF_WORK)/commit)"
+	  echo "$$commit$${status:+-dirty}" > $(HANDOFF_WORK)/commit; echo "$(HANDOFF_NAME): commit $$(cat $(HANDOFF_WORK)/commit)"
 
-	@echo "handoff$(GRADE_TAG)-$(REVISION): checking and copying the layouts"
+	@echo "$(HANDOFF_NAME): checking and copying the layouts"
 	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,-,cse_slice,0)
-	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),cse_top)/final.gds,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,cse_top,8)
+	@$(call handoff_gds_check,$(call handoff_level_dir,$(RUN_ROOT),$(TOP_LEVEL))/final.gds,$(call handoff_level_dir,$(RUN_ROOT),cse_slice)/final.gds,$(TOP_LEVEL),$(HANDOFF_SLICES_$(TOP_LEVEL)))
 	@for pair in $(HANDOFF_PAIRS); do cp $(RUN_ROOT)/$${pair##*:}/final.gds $(files)/$${pair%%:*}.gds; done
 
-	@echo "handoff$(GRADE_TAG)-$(REVISION): copying the slice's abstract and Liberty"
+	@echo "$(HANDOFF_NAME): copying the slice's abstract and Liberty"
 	@cp $(HANDOFF_ABSTRACT)/cse_slice.lef $(files)/
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_ABSTRACT)/cse_slice.$$corner.lib $(files)/; done
 
-	@echo "handoff$(GRADE_TAG)-$(REVISION): writing the top's abstract and Liberty, one corner a session"
+	@echo "$(HANDOFF_NAME): writing the top's abstract and Liberty, one corner a session"
 	@commit=$$(cat $(HANDOFF_WORK)/commit); for corner in $(HANDOFF_CORNERS); do \
-	  log=$(logs)/cse_top.model.$$corner.log; \
-	  $(call handoff_run,cse_top,model,func,$$corner,constraints/cse_top$(GRADE_TAG).func.sdc,$(files),$(HANDOFF_WORK),$$log) || \
+	  log=$(logs)/$(TOP_LEVEL).model.$$corner.log; \
+	  $(call handoff_run,$(TOP_LEVEL),model,func,$$corner,constraints/$(TOP_LEVEL)$(GRADE_TAG).func.sdc,$(files),$(HANDOFF_WORK),$$log) || \
 	    $(call handoff_report,$$log); \
 	  grep -E '^\[[0-9:]+\] (wrote|.* corner:)' $$log; done
 
-	@echo "handoff$(GRADE_TAG)-$(REVISION): copying the netlists and parasitics"
+	@echo "$(HANDOFF_NAME): copying the netlists and parasitics"
 	@rules=$$(grep -o -- '-ext_model_file [^ ]*' flow/extract.tcl | sort -u); \
 	  [ "$$(echo "$$rules" | grep -c .)" -eq 1 ] || \
 	    { echo "handoff: flow/extract.tcl names no single rules file, so one SPEF can't stand for every corner"; exit 1; }; \
@@ -138,7 +146,7 @@ handoff:
 	  for corner in $(HANDOFF_CORNERS); do cp $$folder/final.spef $(files)/$$level.$$corner.spef; done; \
 	done
 
-	@echo "handoff$(GRADE_TAG)-$(REVISION): writing stand-alone constraints, one mode and corner a session"
+	@echo "$(HANDOFF_NAME): writing stand-alone constraints, one mode and corner a session"
 	@commit=$$(cat $(HANDOFF_WORK)/commit); \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$$level.$$mode.$$corner; \
@@ -149,11 +157,12 @@ handoff:
 	  grep -E '^\[[0-9:]+\] PASS' $(logs)/$$name.check.log | sed 's/^\[[0-9:]*\] /handoff: /'; \
 	done; done; done
 
-	@echo "handoff$(GRADE_TAG)-$(REVISION): writing the manifest"
+	@echo "$(HANDOFF_NAME): writing the manifest"
 	@{ echo "# Skiddaw-CSE hand-off, revision $(REVISION)"; \
+	  echo "# Product: $(HANDOFF_PRODUCT_$(TOP_LEVEL))"; \
 	  echo "# Speed grade: $(HANDOFF_GRADE_$(GRADE))"; \
 	  echo "# Commit: $$(cat $(HANDOFF_WORK)/commit)"; \
-	  echo "# Layouts: $(call handoff_level_dir,$(RUN_ROOT),cse_slice) and $(call handoff_level_dir,$(RUN_ROOT),cse_top)"; \
+	  echo "# Layouts: $(call handoff_level_dir,$(RUN_ROOT),cse_slice) and $(call handoff_level_dir,$(RUN_ROOT),$(TOP_LEVEL))"; \
 	  echo "# The slow, typical and fast SPEF of each level are one extraction with the kit's only rules file"; \
 	  echo "# ($$(cat $(HANDOFF_WORK)/rules)), so the three files are identical."; \
 	  echo "# The top's LEF and Liberty and every .sdc were written by scripts/write_views.tcl from final.odb."; \
@@ -166,7 +175,7 @@ handoff:
 	    { echo "handoff: the manifest does not match the files"; exit 1; }
 	@mv $(HANDOFF_WORK)/manifest.txt $(files)/
 	@rm -rf $(HANDOFF_DIR) && mv $(files) $(HANDOFF_DIR)
-	@echo "handoff$(GRADE_TAG)-$(REVISION): $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
+	@echo "$(HANDOFF_NAME): $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
 
 # Feed the hand-off's checks bad inputs
 # A build root without the top's SPEF, one with an old SPEF, the slice's GDS as the top's, constraints that use the
@@ -199,7 +208,7 @@ handoff-bad:
 	  { echo "handoff-bad: the input check failed, but not on the SPEF alone"; exit 1; }
 
 	@echo "handoff-bad: the slice's GDS as the top's, which must fail"
-	@if $(call handoff_gds_check,$(call run_dir,cse_slice)/final.gds,-,cse_top,8) > $(folder)/gds.txt 2>&1; then \
+	@if $(call handoff_gds_check,$(call run_dir,cse_slice)/final.gds,-,$(TOP_LEVEL),$(HANDOFF_SLICES_$(TOP_LEVEL))) > $(folder)/gds.txt 2>&1; then \
 	  cat $(folder)/gds.txt; echo "handoff-bad: the layout check passed the slice as the top"; exit 1; fi
 	@cat $(folder)/gds.txt
 	@grep -q 'has the top cells' $(folder)/gds.txt || { echo "handoff-bad: the layout check failed, but not on the top cell"; exit 1; }
