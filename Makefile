@@ -58,14 +58,15 @@ early: slice-place
 
 check-floorplan: slice-check check-floorplan-bad
 
-# Sign off both grades, both revisions and both levels from a clean checkout
+# Sign off both grades, both revisions and every level from a clean checkout
 # Each revision signs off its slice first, since the top's check of its levels needs the slice's passing run. In the
 # 1.125 GHz grade the base-layer top follows (the release 1.0 configuration path with the spare field), then its
-# metal-only ECO, which is signed off as cse_top-REV-eco1. The 1.2 GHz grade's top is built from the fixed RTL and
-# signed off as cse_top_1200-REV. The project's own checks run on the final databases beside the top sign-offs. Last,
-# the revisions' outlines and pins are compared within each grade and between the grades, and the 1.125 GHz views are
-# compared with release 1.1's sums. With make -j2 two revisions run side by side, each in order, so no more than two
-# top sign-offs run at once, and each sign-off run takes SIGNOFF_CORES. The 1.2 GHz grade goes first.
+# metal-only ECO, which is signed off as cse_top-REV-eco1, then the four-slice top cse_top4-REV on the same slices.
+# The 1.2 GHz grade's top is built from the fixed RTL and signed off as cse_top_1200-REV. The project's own checks
+# run on the final databases beside the top sign-offs. Last, the revisions' outlines and pins are compared within each
+# grade, for the four-slice top and between the grades, and each grade's views are compared with its release's sums.
+# With make -j2 two revisions run side by side, each in order, so no more than two top sign-offs run at once, and
+# each sign-off run takes SIGNOFF_CORES. The 1.2 GHz grade goes first.
 SIGNOFF_RECORD ?=
 SIGNOFF_CORES ?= 7
 SIGNOFF_GRADES ?= 1200 1125
@@ -87,9 +88,11 @@ signoff: $(SIGNOFF_RUNS)
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) GRADE=$$grade compare-pins || status=1; done; \
+	$(if $(filter 1125,$(SIGNOFF_GRADES)),$(MAKE) TOP_LEVEL=cse_top4 compare-pins || status=1;) \
 	$(MAKE) compare-pins-bad || status=1; \
 	$(if $(and $(filter 1125,$(SIGNOFF_GRADES)),$(filter 1200,$(SIGNOFF_GRADES))),$(MAKE) compare-pins-grades || status=1;) \
-	$(if $(filter 1125,$(SIGNOFF_GRADES)),$(MAKE) check-release-sums check-release-sums-bad || status=1;) \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) GRADE=$$grade check-release-sums check-release-sums-bad || status=1; done; \
 	exit $$status
 
 $(SIGNOFF_RUNS):
@@ -99,7 +102,9 @@ $(SIGNOFF_RUNS):
 # fails at its end. The base-layer top's sign-off is open on the rows of signoff/pending, and exits 0 then. The
 # project's checks run beside the top sign-offs, with their output kept in CHECKS_LOG and shown at the end.
 CHECKS_LOG = build/checks$(GRADE_TAG)-$(REVISION).log
+CHECKS_LOG_TOP4 = build/checks4-$(REVISION).log
 SLICE_CONFIG = signoff/cse_slice$(GRADE_TAG).toml
+TOP4 = cse_top4-$(REVISION)
 
 ifeq ($(GRADE),1125)
 signoff-revision: synth-slice slice-gds slice-abstract
@@ -119,8 +124,16 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	wait $$checks || failed="$$failed checks-$(REVISION)"; \
 	$(MAKE) check-bounds check-bounds-bad CHECK_TOP=$(ECO_TOP) >> $(CHECKS_LOG) 2>&1 || failed="$$failed bounds-$(REVISION)"; \
 	cat $(CHECKS_LOG); \
+	$(MAKE) synth-top4 top4-gds top4-extract top4-check check-floorplan-top4-bad || exit 1; \
+	{ $(MAKE) -k TOP_LEVEL=cse_top4 check-cells-top scan-shift-top reset-x-chip reset-x-rtl check-spares-top \
+	    flat-timing idle-power hold-buffers CHECK_STAGE=final; } > $(CHECKS_LOG_TOP4) 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/cse_top4.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF_RELEASE) || failed="$$failed $(TOP4)"; \
+	wait $$checks || failed="$$failed checks4-$(REVISION)"; \
+	$(MAKE) TOP_LEVEL=cse_top4 check-bounds check-bounds-bad >> $(CHECKS_LOG_TOP4) 2>&1 || failed="$$failed bounds4-$(REVISION)"; \
+	cat $(CHECKS_LOG_TOP4); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(REVISION) passed at both levels and on the ECO'd top with the project's checks"
+	echo "signoff: $(REVISION) passed at both levels, on the ECO'd top and on the four-slice top with the project's checks"
 else
 signoff-revision: synth-slice slice-gds slice-abstract
 	@failed=""; \
@@ -141,12 +154,14 @@ signoff-revision: synth-slice slice-gds slice-abstract
 endif
 
 # Continuous integration
-# Bench, mutants and coverage on both levels, the top's on its fixed RTL, the bench in the four-state simulator with
-# the RTL's assertions, then the slice's synthesis and placement, its equivalence with the RTL, the early sign-off of
-# both levels, and the checks of floorplan, flow, cells, scan shift, reset and the spare field on good and bad inputs.
+# Bench, mutants and coverage on both levels and on the four-slice top, the eight-slice top's on its fixed RTL, the
+# bench in the four-state simulator with the RTL's assertions, then the slice's synthesis and placement, its
+# equivalence with the RTL, the early sign-off of both levels, and the checks of floorplan, flow, cells, scan shift,
+# reset and the spare field on good and bad inputs.
 ci:
 	$(SIGNOFF) run signoff/cse_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_slice-base.ci
 	$(SIGNOFF) run signoff/cse_top-eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top-base-eco1.ci
+	$(SIGNOFF) run signoff/cse_top4.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top4-base.ci
 	$(MAKE) sim sim-bad
 	$(MAKE) synth-top
 	$(MAKE) early
@@ -157,7 +172,7 @@ ci:
 
 # Run every bench run in the four-state simulator, with the RTL's assertions on
 # The RTL checks take the fixed RTL of the ECO'd top, and SIM_DESIGN=cse_top-base runs the base-layer top's.
-SIM_DESIGN ?= $(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1)
+SIM_DESIGN ?= $(if $(filter cse_top4,$(TOP_LEVEL)),cse_top4-$(REVISION),$(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1))
 SIM_DIR = build/sim-$(SIM_DESIGN)
 SIM_RUNS = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json runs
 
@@ -188,6 +203,8 @@ CHECK_STAGE ?= place
 # runs them on the four-slice top.
 TOP_LEVEL ?= cse_top
 CHECK_TOP ?= $(TOP_LEVEL)$(GRADE_TAG)-$(REVISION)
+# The benches build the four-slice top under CSE_SLICES=4. The design list, which the RTL checks read, gives it too.
+CHECK_DEFINES = $(if $(filter cse_top4,$(TOP_LEVEL)),+define+CSE_SLICES=4)
 TOP_RUN_DIR = $(RUN_ROOT)/$(CHECK_TOP)
 CHECK_DIR = build/checks$(patsubst cse_top%,%,$(CHECK_TOP))
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
@@ -223,7 +240,7 @@ check-cells-slice:
 	$(call cells_check,cse_slice,$(call run_dir,cse_slice)/$(CHECK_STAGE).odb,$(call run_dir,cse_slice))
 
 check-cells-top:
-	$(call cells_check,cse_top,$(TOP_RUN_DIR)/$(CHECK_STAGE).odb,$(TOP_RUN_DIR))
+	$(call cells_check,$(TOP_LEVEL),$(TOP_RUN_DIR)/$(CHECK_STAGE).odb,$(TOP_RUN_DIR))
 
 # Damage the slice's cell mix, clock gating and layers
 check-cells-bad:
@@ -303,14 +320,15 @@ scan-shift-slice: $(CHECK_DIR)/cells.v
 	$(call netlist_files,$(folder),+incdir+$(folder),$(SLICE_CHECK_NETLIST),tests/scan/scan_shift_tb.sv)
 	$(call check_sim,scan-shift-slice,$(folder),scan_shift_tb,SCAN SHIFT PASS)
 
-# The top's chains 0 to 31 run through the slice netlists
+# The top's chains 0 to 31, or 0 to 15 at four slices, run through the slice netlists
 scan-shift-top: folder = $(CHECK_DIR)/scan-top
 scan-shift-top: $(CHECK_DIR)/cells.v
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): shifting every scan chain of $(TOP_CHECK_NETLIST) with the slice netlists"
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): shifting every scan chain of $(TOP_CHECK_NETLIST) with the slice netlists"
 	@mkdir -p $(folder)
 	@python3 scripts/scan_chains.py --netlist $(TOP_CHECK_NETLIST) --report $(TOP_CHAINS) \
 	  --block-netlist $(SLICE_CHECK_NETLIST) --block-report $(SLICE_CHAINS) --out $(folder)/scan_chains.svh
-	$(call netlist_files,$(folder),+define+SCAN_TOP +incdir+$(folder),$(TOP_NETLISTS),tests/scan/scan_shift_tb.sv)
+	$(call netlist_files,$(folder),+define+SCAN_TOP $(CHECK_DEFINES) +incdir+$(folder),$(TOP_NETLISTS),\
+	  tests/scan/scan_shift_tb.sv)
 	$(call check_sim,scan-shift-top,$(folder),scan_shift_tb,SCAN SHIFT PASS)
 
 # Cut chain 2 of the slice and expect the chains of the intact netlist
@@ -329,7 +347,7 @@ reset-x: reset-x-rtl reset-x-slice reset-x-chip
 
 reset-x-rtl: folder = $(CHECK_DIR)/reset-rtl
 reset-x-rtl:
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): four-state reset of the RTL"
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): four-state reset of the RTL"
 	@mkdir -p $(folder)
 	@{ $(RTL_CHECK_FILES); echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
 	$(call check_sim,reset-x-rtl,$(folder),reset_x_tb,RESET X PASS)
@@ -342,14 +360,14 @@ reset-x-slice: $(CHECK_DIR)/cells.v
 
 reset-x-chip: folder = $(CHECK_DIR)/reset-chip
 reset-x-chip: $(CHECK_DIR)/cells.v
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): four-state reset of $(TOP_CHECK_NETLIST) with the slice netlists"
-	$(call netlist_files,$(folder),,$(TOP_NETLISTS),tests/reset/reset_x_tb.sv)
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): four-state reset of $(TOP_CHECK_NETLIST) with the slice netlists"
+	$(call netlist_files,$(folder),$(CHECK_DEFINES),$(TOP_NETLISTS),tests/reset/reset_x_tb.sv)
 	$(call check_sim,reset-x-chip,$(folder),reset_x_tb,RESET X PASS)
 
 # Remove the reset of the staging drain_valid in a copy of the RTL
 reset-x-bad: folder = $(CHECK_DIR)/reset-bad
 reset-x-bad:
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): four-state reset of RTL without one reset, which must fail"
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): four-state reset of RTL without one reset, which must fail"
 	@mkdir -p $(folder)
 	@python3 tests/cases/reset_x_bad.py rtl $(folder)/rtl
 	@{ $(RTL_CHECK_FILES) | sed 's#^rtl/#$(folder)/rtl/#'; echo tests/reset/reset_x_tb.sv; } > $(folder)/files.f
@@ -385,7 +403,7 @@ check-bounds-bad:
 # Hold buffers by path class
 .PHONY: hold-buffers
 hold-buffers:
-	@for level in cse_slice cse_top; do \
+	@for level in cse_slice $(TOP_LEVEL); do \
 	  folder=$(call run_dir,cse_slice); [ $$level = cse_slice ] || folder=$(TOP_RUN_DIR); \
 	  database=$$folder/$(CHECK_STAGE).odb; \
 	  test -f $$database || { echo "hold-buffers: $$database is missing"; exit 1; }; \

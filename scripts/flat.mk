@@ -10,8 +10,8 @@ FLAT_CORNERS ?= slow fast typical
 .PHONY: flat-timing flat-timing-bad
 
 # Arguments: mode, corner, folder, slice parasitics, top parasitics
-flat_env = LEVEL=cse_top REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$(3) FLOW_THREADS=$(THREADS) \
-  SDC=constraints/cse_top$(GRADE_TAG).flat.$(1).sdc \
+flat_env = LEVEL=$(TOP_LEVEL) REVISION=$(REVISION) GRADE=$(GRADE) RUN_DIR=$(3) FLOW_THREADS=$(THREADS) \
+  SDC=constraints/$(TOP_LEVEL)$(GRADE_TAG).flat.$(1).sdc \
   MODE=$(1) CORNER=$(2) FLAT_DIR=$(3) FLAT_SLICE_NETLIST=$(call run_dir,cse_slice)/final.v FLAT_SLICE_SPEF=$(4) \
   FLAT_TOP_NETLIST=$(TOP_RUN_DIR)/final.v FLAT_TOP_SPEF=$(5)
 
@@ -77,6 +77,6 @@ flat-timing-bad:
 	  $(FLAT_SLICE_SPEF) > $(FLAT_BAD_DIR)/thinned/cse_slice.spef
 	@$(call flat_run,func,slow,$(FLAT_BAD_DIR)/thinned,$(FLAT_BAD_DIR)/thinned/cse_slice.spef,$(FLAT_TOP_SPEF))
 	$(call flat_bad_verdict,thinned,^FAIL annotation: [1-9][0-9]* loaded drivers)
-	@rm -f $(FLAT_BAD_DIR)/missing/cse_top.spef
-	@$(call flat_run,func,slow,$(FLAT_BAD_DIR)/missing,$(FLAT_SLICE_SPEF),$(FLAT_BAD_DIR)/missing/cse_top.spef)
-	$(call flat_bad_verdict,missing,^FAIL inputs: .*cse_top.spef is missing)
+	@rm -f $(FLAT_BAD_DIR)/missing/$(TOP_LEVEL).spef
+	@$(call flat_run,func,slow,$(FLAT_BAD_DIR)/missing,$(FLAT_SLICE_SPEF),$(FLAT_BAD_DIR)/missing/$(TOP_LEVEL).spef)
+	$(call flat_bad_verdict,missing,^FAIL inputs: .*$(TOP_LEVEL).spef is missing)

@@ -13,7 +13,13 @@ if {$corner ni {slow fast typical}} {
 set checks [dict get {slow setup fast hold typical {setup hold}} $corner]
 set sides {setup max hold min}
 set limits {clk 100.0 clk_export 80.0}
-set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
+
+# Name the slices of the level
+set slice_count [dict get {cse_top 8 cse_top4 4} $level]
+set slices {}
+for {set k 0} {$k < $slice_count} {incr k} {
+  lappend slices u_slice$k
+}
 
 # Name the inputs and outputs
 proc setting {name default} {
@@ -22,8 +28,8 @@ proc setting {name default} {
 set flat_dir [setting FLAT_DIR build/checks-$revision/flat]
 set slice_netlist [setting FLAT_SLICE_NETLIST build/cse_slice-$revision/final.v]
 set slice_spef [setting FLAT_SLICE_SPEF build/cse_slice-$revision/final.spef]
-set top_netlist [setting FLAT_TOP_NETLIST build/cse_top-$revision/final.v]
-set top_spef [setting FLAT_TOP_SPEF build/cse_top-$revision/final.spef]
+set top_netlist [setting FLAT_TOP_NETLIST build/$level-$revision/final.v]
+set top_spef [setting FLAT_TOP_SPEF build/$level-$revision/final.spef]
 file mkdir $flat_dir
 set summary_file $flat_dir/flat_${mode}_$corner.txt
 set paths_file $flat_dir/flat_${mode}_${corner}_paths.rpt
@@ -43,9 +49,10 @@ proc result {ok item detail} {
 }
 
 proc write_summary {} {
-  global summary_file results mode corner notes
+  global summary_file results mode corner notes level slice_count
   set out [open $summary_file w]
-  puts $out "Flat timing of cse_top with its eight slices, $mode mode, $corner corner, [sdc_file]"
+  set count [dict get {4 four 8 eight} $slice_count]
+  puts $out "Flat timing of $level with its $count slices, $mode mode, $corner corner, [sdc_file]"
   foreach line $notes {
     puts $out $line
   }
@@ -87,8 +94,8 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 
 # Link the hierarchy
-if {![link_design -hier -no_black_boxes cse_top]} {
-  stop link "cse_top does not link from the two netlists and the kit's Liberty"
+if {![link_design -hier -no_black_boxes $level]} {
+  stop link "$level does not link from the two netlists and the kit's Liberty"
 }
 foreach slice $slices {
   set cell [get_cells -quiet $slice]
@@ -96,7 +103,7 @@ foreach slice $slices {
     stop link "$slice is not an instance of cse_slice"
   }
 }
-report_step "linked cse_top with [llength $slices] slices"
+report_step "linked $level with [llength $slices] slices"
 
 # Read the parasitics
 foreach slice $slices {

@@ -46,8 +46,8 @@ proc milliwatts {watts} {
 }
 
 # Name the inputs
-# The routed top is analysed with its eight routed slices inside.
-set level cse_top
+# The routed top is analysed with its routed slices inside.
+set level [setting POWER_LEVEL]
 set run_log [setting POWER_LOG]
 set dump [setting POWER_VCD]
 set summary [setting POWER_SUMMARY]

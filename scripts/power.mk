@@ -24,16 +24,16 @@ $(POWER_DIR)/cells.v: scripts/cell_models.py $(POWER_DIR)/netlists.sum
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --out $@ $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST)
 
-$(POWER_DIR)/files.f: $(POWER_DIR)/cells.v designs/cse_top-$(REVISION).json scripts/power.mk
-	@{ printf '%s\n' $(SIM_NETLIST_OPTIONS) $(POWER_DIR)/cells.v $(NETLIST_MODELS) rtl/cse_config_pkg.sv \
+$(POWER_DIR)/files.f: $(POWER_DIR)/cells.v designs/$(TOP_LEVEL)-$(REVISION).json scripts/power.mk
+	@{ printf '%s\n' $(SIM_NETLIST_OPTIONS) $(CHECK_DEFINES) $(POWER_DIR)/cells.v $(NETLIST_MODELS) rtl/cse_config_pkg.sv \
 	    $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST); \
-	  python3 scripts/bench_list.py designs/cse_top-$(REVISION).json files | grep '^tb/'; \
+	  python3 scripts/bench_list.py designs/$(TOP_LEVEL)-$(REVISION).json files | grep '^tb/'; \
 	  echo tests/power/power_dump.sv; } > $@
 
 # Run the workload test with the dump beside the bench
 # The log is kept only when the run passes, so that a failed run is not taken for a finished one.
 $(POWER_DIR)/workload.log: $(POWER_DIR)/files.f tests/power/power_dump.sv $(RTL_FILES) tb/tb_cse.sv tb/cse_ref_pkg.sv
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): workload run on $(POWER_SLICE_NETLIST) and $(POWER_TOP_NETLIST)"
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): workload run on $(POWER_SLICE_NETLIST) and $(POWER_TOP_NETLIST)"
 	@rm -f $@ $(POWER_DIR)/workload.vcd
 	@/usr/bin/time -o $(POWER_DIR)/workload.time -f '%e s, %M kB' \
 	  $(call sim_run,$<,tb_cse,1) --top power_dump +test=workload +period_ns=$(CORE_PERIOD_NS_$(GRADE)) \
@@ -46,7 +46,7 @@ $(POWER_DIR)/workload.log: $(POWER_DIR)/files.f tests/power/power_dump.sv $(RTL_
 
 # Run the power script
 # Arguments: dump, run log, output stem
-power_env = POWER_SLICE_NETLIST=$(POWER_SLICE_NETLIST) POWER_SLICE_SPEF=$(POWER_SLICE_SPEF) \
+power_env = POWER_LEVEL=$(TOP_LEVEL) POWER_SLICE_NETLIST=$(POWER_SLICE_NETLIST) POWER_SLICE_SPEF=$(POWER_SLICE_SPEF) \
   POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_VCD=$(1) POWER_LOG=$(2) \
   POWER_SUMMARY=$(3).txt
 
@@ -57,7 +57,7 @@ define power_script
 endef
 
 idle-power: $(POWER_DIR)/workload.log
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): idle against full-load standard-cell power at the typical corner"
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): idle against full-load standard-cell power at the typical corner"
 	@$(call power_script,$(POWER_DIR)/workload.vcd,$<,$(POWER_DIR)/idle_power); \
 	  if [ "$$(cat $(POWER_DIR)/idle_power.status)" -ne 0 ] || \
 	    [ "$$(tail -n 1 $(POWER_DIR)/idle_power.log)" != "PASS idle power" ]; then \

@@ -1,7 +1,7 @@
 # Spare field checks
 
 # The top's field is always listed by the base-layer top, whose spares a metal-only ECO may then use.
-SPARES_TOP_DIR = $(if $(TOP_RUN_DIR),$(TOP_RUN_DIR),$(call run_dir,cse_top))
+SPARES_TOP_DIR = $(if $(TOP_RUN_DIR),$(TOP_RUN_DIR),$(call run_dir,$(TOP_LEVEL)))
 SPARES_BAD_DIR = $(call run_dir,cse_slice)/spares_bad
 
 .PHONY: check-spares check-spares-slice check-spares-top check-spares-bad check-spares-strips-bad
@@ -25,8 +25,8 @@ check-spares-slice:
 	  $(call run_dir,cse_slice)/reports/spares.txt,$(call run_dir,cse_slice))
 
 check-spares-top:
-	$(call spares_check,cse_top,$(SPARES_TOP_DIR)/$(CHECK_STAGE).odb,$(call run_dir,cse_top)/reports/spares.txt,\
-	  $(SPARES_TOP_DIR))
+	$(call spares_check,$(TOP_LEVEL),$(SPARES_TOP_DIR)/$(CHECK_STAGE).odb,\
+	  $(call run_dir,$(TOP_LEVEL))/reports/spares.txt,$(SPARES_TOP_DIR))
 
 # Damage a copy of the slice's layout
 # Arguments: case, database, damaged database, further settings
@@ -90,15 +90,17 @@ check-spares-bad:
 	@echo "check-spares-bad: every damaged input failed as it must"
 
 # Take one strip cluster out of a copy of the top's layout, which the reach item alone must fail
-# The cluster is the one nearest the first update pin of slice 4, whose port buffers then lie over 40 um from the
-# next cluster. Its spares also leave the copy of the field list, so that the other items still pass.
+# The cluster is the one nearest the first update pin of the south row's west slice (slice 4, or slice 2 of the
+# four-slice top), whose port buffers then lie over 40 um from the next cluster. Its spares also leave the copy of the
+# field list, so that the other items still pass.
 SPARES_STRIPS_BAD_DIR = $(SPARES_TOP_DIR)/spares_strips_bad
+STRIPS_BAD_SLICE = $(if $(filter cse_top4,$(TOP_LEVEL)),2,4)
 
-strip_victim = $(shell awk 'FNR == NR {if ($$1 ~ /^upd4_/ && (pin == "" || $$3 < pin)) pin = $$3; next} \
-  $$1 ~ /^spare_.*_tie$$/ {d = ($$3 > pin ? $$3 - pin : pin - $$3) + $$4; if (name == "" || d < best) {best = d; \
-  name = $$1}} END {sub(/_tie$$/, "", name); print name}' views/cse_top.pins $(1) 2> /dev/null)
+strip_victim = $(shell awk 'FNR == NR {if ($$1 ~ /^upd$(STRIPS_BAD_SLICE)_/ && (pin == "" || $$3 < pin)) pin = $$3; \
+  next} $$1 ~ /^spare_.*_tie$$/ {d = ($$3 > pin ? $$3 - pin : pin - $$3) + $$4; if (name == "" || d < best) \
+  {best = d; name = $$1}} END {sub(/_tie$$/, "", name); print name}' views/$(TOP_LEVEL).pins $(1) 2> /dev/null)
 
-check-spares-strips-bad: field = $(call run_dir,cse_top)/reports/spares.txt
+check-spares-strips-bad: field = $(call run_dir,$(TOP_LEVEL))/reports/spares.txt
 check-spares-strips-bad: database = $(SPARES_TOP_DIR)/$(CHECK_STAGE).odb
 check-spares-strips-bad: damaged = $(SPARES_STRIPS_BAD_DIR)/removed.odb
 check-spares-strips-bad: damaged_field = $(SPARES_STRIPS_BAD_DIR)/removed_spares.txt
@@ -107,17 +109,17 @@ check-spares-strips-bad:
 	@for file in $(field) $(database); do test -f $$file || { echo "check-spares-strips-bad: $$file is missing"; exit 1; }; done
 	@grep -q 'summary: strip clusters' $(field) || \
 	  { echo "check-spares-strips-bad: $(field) lists no strip cluster"; exit 1; }
-	@echo "cse_top$(GRADE_TAG)-$(REVISION): removing strip cluster $(cluster) from a copy of $(database)"
+	@echo "$(TOP_LEVEL)$(GRADE_TAG)-$(REVISION): removing strip cluster $(cluster) from a copy of $(database)"
 	@mkdir -p $(SPARES_STRIPS_BAD_DIR); rm -f $(damaged); input=$(database); \
 	for spare in $$(awk '$$1 ~ /^$(cluster)_/ {print $$1}' $(field)); do \
-	  $(call cells_env,cse_top) SPARES_CASE=removed SPARE=$$spare DATABASE=$$input BAD_DATABASE=$(damaged) \
+	  $(call cells_env,$(TOP_LEVEL)) SPARES_CASE=removed SPARE=$$spare DATABASE=$$input BAD_DATABASE=$(damaged) \
 	    $(call pnr_run,tests/cases/spares_bad.tcl,$(SPARES_STRIPS_BAD_DIR)/removed_$$spare.log) > /dev/null 2>&1 || \
 	    { tail -n 20 $(SPARES_STRIPS_BAD_DIR)/removed_$$spare.log; echo "check-spares-strips-bad: $$spare stays"; exit 1; }; \
 	  grep '^spares-bad: removed' $(SPARES_STRIPS_BAD_DIR)/removed_$$spare.log; input=$(damaged); \
 	done; test -f $(damaged) || { echo "check-spares-strips-bad: $(cluster) has no spares in $(field)"; exit 1; }
 	@grep -v '^$(cluster)_' $(field) > $(damaged_field)
 	@log=$(SPARES_STRIPS_BAD_DIR)/removed_check.log; \
-	if $(call cells_env,cse_top) DATABASE=$(damaged) SPARES_FIELD=$(damaged_field) \
+	if $(call cells_env,$(TOP_LEVEL)) DATABASE=$(damaged) SPARES_FIELD=$(damaged_field) \
 	    $(call pnr_run,scripts/check_spares.tcl,$$log) > /dev/null 2>&1; then \
 	  grep -E '^(PASS|FAIL)' $$log; echo "check-spares-strips-bad: the check passed a damaged layout"; exit 1; fi; \
 	grep -E '^FAIL' $$log; \

@@ -77,9 +77,20 @@ module reset_x_tb;
 
   wire ready = upd_ready;
 `else
+`ifdef CSE_SLICES
+  // The four-slice top is the only one built with a slice count
+  localparam int SLICES = `CSE_SLICES;
+
+  initial begin
+    if (SLICES != 4)
+      $fatal(1, "reset x: no top of %0d slices", SLICES);
+  end
+`else
   localparam int SLICES = 8;
+`endif
   localparam int CORE_SIGNALS = SLICES + 2 + 5 * SLICES;
   localparam int EXPORT_SIGNALS = 3;
+  localparam int CHAINS = 4 * SLICES + 4;
 
   logic [SLICES-1:0] upd_ready;
   logic cfg_in_ready;
@@ -89,10 +100,14 @@ module reset_x_tb;
   logic [127:0] exp_data;
   logic exp_first;
   logic exp_last;
-  logic [35:0] scan_out;
+  logic [CHAINS-1:0] scan_out;
 
   // Hold every input idle, with both sinks ready
+`ifdef CSE_SLICES
+  cse_top4 dut (
+`else
   cse_top dut (
+`endif
     .clk(clk),
     .clk_export(clk_export),
     .rst_n(rst_n),
@@ -101,10 +116,12 @@ module reset_x_tb;
     .upd1_valid(1'b0), .upd1_ready(upd_ready[1]), .upd1_index(8'b0), .upd1_bytes(24'b0), .upd1_packets(8'b0),
     .upd2_valid(1'b0), .upd2_ready(upd_ready[2]), .upd2_index(8'b0), .upd2_bytes(24'b0), .upd2_packets(8'b0),
     .upd3_valid(1'b0), .upd3_ready(upd_ready[3]), .upd3_index(8'b0), .upd3_bytes(24'b0), .upd3_packets(8'b0),
+`ifndef CSE_SLICES
     .upd4_valid(1'b0), .upd4_ready(upd_ready[4]), .upd4_index(8'b0), .upd4_bytes(24'b0), .upd4_packets(8'b0),
     .upd5_valid(1'b0), .upd5_ready(upd_ready[5]), .upd5_index(8'b0), .upd5_bytes(24'b0), .upd5_packets(8'b0),
     .upd6_valid(1'b0), .upd6_ready(upd_ready[6]), .upd6_index(8'b0), .upd6_bytes(24'b0), .upd6_packets(8'b0),
     .upd7_valid(1'b0), .upd7_ready(upd_ready[7]), .upd7_index(8'b0), .upd7_bytes(24'b0), .upd7_packets(8'b0),
+`endif
     .cfg_in_valid(1'b0),
     .cfg_in_ready(cfg_in_ready),
     .cfg_in_data(32'b0),
@@ -117,7 +134,7 @@ module reset_x_tb;
     .exp_first(exp_first),
     .exp_last(exp_last),
     .scan_en(1'b0),
-    .scan_in(36'b0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
@@ -126,7 +143,9 @@ module reset_x_tb;
     dut.u_slice``k.drain_valid, dut.u_slice``k.drain_last
 
   wire [CORE_SIGNALS-1:0] core_signals = {
+`ifndef CSE_SLICES
     `SLICE_OUTPUTS(7), `SLICE_OUTPUTS(6), `SLICE_OUTPUTS(5), `SLICE_OUTPUTS(4),
+`endif
     `SLICE_OUTPUTS(3), `SLICE_OUTPUTS(2), `SLICE_OUTPUTS(1), `SLICE_OUTPUTS(0),
     cfg_out_valid, cfg_in_ready, upd_ready
   };

@@ -9,6 +9,14 @@ module scan_shift_tb;
 
   localparam real PERIOD_NS = 10.0;
 
+  // The four-slice top is the only one built with a slice count
+`ifdef CSE_SLICES
+  initial begin
+    if (`CSE_SLICES != 4)
+      $fatal(1, "scan shift: no top of %0d slices", `CSE_SLICES);
+  end
+`endif
+
   function automatic int longest_chain();
     int longest = 0;
     for (int chain = 0; chain < CHAINS; chain++)
@@ -30,7 +38,11 @@ module scan_shift_tb;
 
   // Leave the functional inputs open, because every flop takes SI while scan_en is high
 `ifdef SCAN_TOP
+`ifdef CSE_SLICES
+  cse_top4 dut (
+`else
   cse_top dut (
+`endif
     .clk(clk),
     .clk_export(clk),
     .rst_n(1'b1),
