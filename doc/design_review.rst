@@ -198,3 +198,25 @@ G4    serious  Strip clusters at the spine's reach take the     28 smaller clust
                field over the 0.8 to 1.5% range, and the reach  range of 1.1 to 2.0% and a reach over every  and ``check-spares-strips-bad`` (one strip
                check measures the spine alone                   cell of the top (doc/plan.rst)               cluster removed fails the reach item alone)
 ===== ======== ================================================ ============================================ ================================================
+
+Derivative review
+-----------------
+
+The plan of the four-slice derivative was read against the requirements, the whole plan and the released project.
+Broadcast depth, the two-node merge, resets and sweep, full staging, back-to-back snapshots, port budgets, IR drop,
+skew, cells, spine congestion, the release build's size and idle power held. Each finding holds a concrete failing
+case.
+
+===== ======== ================================================ ============================================ ================================================
+Id    Severity Failing case                                     Fix                                          Covered by
+===== ======== ================================================ ============================================ ================================================
+H1    serious  A width of 338.976 um (the margins left out)     An outline of 339.136 x 216 um (73,253 um2)  The floorplan check's strap clearance item on
+               would centre and snap the slices to x = 8.64 um, and slice origins fixed at 9.072 and 173.232 both revisions (every M5 strap at least 0.3 um
+               off the M5 strap phase, so a VSS strap would run um, the eight-slice top's first two columns  from every update pin of the top and its
+               over update pins of every slice                  (``floorplan_west_x``)                       slices), and ``make check-floorplan-top4-bad``
+                                                                                                             (origin 8.64 um and a moved west pin)
+H2    serious  A threshold or class command to slice 4 to 7     BAD_ARGUMENT for such a read, and for such a Directed cases of the four-slice bench: reads
+               reaches no slice, so no read data returns and    write with bit 24 clear, after the data      and writes to slices 4 to 7, idle and busy, each
+               ``cfg_in_ready`` stays low until reset           words and before BUSY (the ``SLICES``        followed by a command that must be answered
+                                                                parameter of ``cse_cfg_rx``)
+===== ======== ================================================ ============================================ ================================================
