@@ -29,3 +29,9 @@ set scan_chains {clk {16 17 18} clk_export {19}}
 # Floorplan check
 # Hold the west-edge pins to the eight-slice top's, so that the routes to them carry over.
 set check_west_pins views/cse_top.pins
+
+# Repeater recovery
+# Keep the size of every repeater whose nets come within 2 um of a path under the margin plus 1 ps. The size swaps'
+# new wires change the coupling of the nets beside them, and the router moves wires that no swap touched, so at
+# every eight-slice top hold paths already under the margin lost 0.03 to 0.4 ps and failed the size swaps.
+set recover_path_keepout {slack 1 distance 2}

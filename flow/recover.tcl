@@ -495,8 +495,8 @@ report_step [format "output slew held under %.1f ps" $slew_ceiling]
 # Swap the repeaters one step at a time
 # Each pass takes the repeaters with the widest margin first, tries the slower Vt and then, where sizes are allowed,
 # the smaller size, and keeps a swap only when the watched pins keep their margins and no limit is newly broken. A
-# repeater that no step suits is frozen for the rest of the phase.
-proc swap_repeaters {phase sizes} {
+# repeater that no step suits is frozen for the rest of the phase. The repeaters in fixed_sizes take Vt steps only.
+proc swap_repeaters {phase sizes {fixed_sizes {}}} {
   global repeaters recover_passes recover_batch recover_setup_margin recover_hold_margin watched frozen \
     slew_ceiling start_limits
   set frozen [dict create]
@@ -531,7 +531,7 @@ proc swap_repeaters {phase sizes} {
         continue
       }
       foreach next [next_masters $current] {
-        if {!$sizes && [base_name $next] ne [base_name $current]} continue
+        if {(!$sizes || [dict exists $fixed_sizes $name]) && [base_name $next] ne [base_name $current]} continue
         $inst swapMaster [find_master $next]
         if {[swap_keeps_margins $slacks [watched_slacks $pins] [repeater_class $name]] &&
             [output_slew $name] <= $slew_ceiling && [limit_count] <= $start_limits} {
@@ -764,13 +764,186 @@ proc swaps_near {miss swapped} {
   return [nearest_cell [dict keys $swapped] $pin]
 }
 
+# Keep new wires away from the narrow paths
+# The nets of a resized repeater are routed again, and the new wires add or take capacitance on the nets beside
+# them, clock nets among them, that no swap touches. A path under its margin fails on any loss, and the new wires
+# alone cost such hold paths 0.03 to 0.4 ps. Where recover_path_keepout holds a slack in ps and a distance in um,
+# as {slack 1 distance 2}, every repeater whose nets come within the distance of a net of a path under its margin
+# plus that slack keeps its size. The nets of a path are its data nets and every clock net from the root to both
+# registers: a trunk net that gains load passes its new slew to both branches, which no pessimism removal takes back.
+proc pin_iterm {name} {
+  set inst [[block] findInst [regsub {/[^/]+$} $name {}]]
+  return [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [regsub {^.*/} $name {}]]}]
+}
+
+proc pin_net {name} {
+  set iterm [pin_iterm $name]
+  if {$iterm ne "NULL"} {
+    return [$iterm getNet]
+  }
+  set bterm [[block] findBTerm $name]
+  return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# List the clock nets from a clock pin up to the root
+proc clock_nets {iterm} {
+  set nets {}
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net in $nets} break
+    lappend nets $net
+    set iterm NULL
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set iterm [clock_input [$driver getInst]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Collect the nets of the narrow paths
+proc narrow_path_nets {slack} {
+  global recover_setup_margin recover_hold_margin
+  set ends [dict create]
+  set nets [dict create]
+  foreach corner {slow typical fast} {
+    foreach check {max min} margin [list $recover_setup_margin $recover_hold_margin] {
+      foreach end [find_timing_paths -path_delay $check -scene $corner -group_path_count 10000000 \
+          -endpoint_path_count 1 -slack_max [expr {$margin + $slack}]] {
+        dict set ends [get_full_name [get_property $end endpoint]] 1
+        foreach point [get_property $end points] {
+          set net [pin_net [get_full_name [get_property $point pin]]]
+          if {$net ne "NULL"} {
+            dict set nets $net 1
+          }
+        }
+        set clock_pins {}
+        set start [pin_iterm [get_full_name [get_property $end startpoint]]]
+        if {$start ne "NULL"} {
+          lappend clock_pins [clock_input [$start getInst]]
+        }
+        set capture [get_property $end endpoint_clock_pin]
+        if {$capture ne "" && $capture ne "NULL"} {
+          lappend clock_pins [pin_iterm [get_full_name $capture]]
+        }
+        foreach iterm $clock_pins {
+          foreach net [clock_nets $iterm] {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+  }
+  return [list [dict size $ends] $nets]
+}
+
+proc wire_boxes {net} {
+  set boxes {}
+  if {[$net getWire] ne "NULL"} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# File the kept wires by 10 um bins
+# Each wire shape is grown by the distance and filed under every bin that it meets.
+proc kept_wire_bins {nets distance bin} {
+  set bins [dict create]
+  foreach net [dict keys $nets] {
+    set boxes [wire_boxes $net]
+    if {[llength $boxes] == 0} {
+      set box [$net getTermBBox]
+      set boxes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set grown [list [expr {$x0 - $distance}] [expr {$y0 - $distance}] [expr {$x1 + $distance}] \
+        [expr {$y1 + $distance}]]
+      lassign $grown x0 y0 x1 y1
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          dict lappend bins "$i $j" $grown
+        }
+      }
+    }
+  }
+  return $bins
+}
+
+# Find the repeaters near the kept wires
+# A net routed again can leave the box of its pins, by up to 3 um at the top, so its new wires are taken to lie in
+# the box of its pins and its old wires together.
+proc repeaters_near_paths {keepout} {
+  global repeaters
+  set bin [dbu 10]
+  lassign [narrow_path_nets [dict get $keepout slack]] ends nets
+  set bins [kept_wire_bins $nets [dbu [dict get $keepout distance]] $bin]
+  set near [dict create]
+  foreach name $repeaters {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set box [$net getTermBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach shape [wire_boxes $net] {
+        lassign $shape a0 b0 a1 b1
+        set x0 [expr {min($x0, $a0)}]
+        set y0 [expr {min($y0, $b0)}]
+        set x1 [expr {max($x1, $a1)}]
+        set y1 [expr {max($y1, $b1)}]
+      }
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          if {![dict exists $bins "$i $j"]} continue
+          foreach kept [dict get $bins "$i $j"] {
+            lassign $kept a0 b0 a1 b1
+            if {$a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1} {
+              dict set near $name 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $ends [dict size $nets] $near]
+}
+
 # Swap sizes
 # Only a clean Vt layout goes on to the sizes.
 set size_run [expr {[llength $vt_faults] == 0}]
+set keepout [expr {[info exists recover_path_keepout] ? $recover_path_keepout : {}}]
+set keepout_line ""
 if {$size_run} {
   remove_fillers
   global_route -start_incremental
-  swap_repeaters size 1
+  set fixed_sizes {}
+  if {[llength $keepout] > 0} {
+    lassign [repeaters_near_paths $keepout] end_count net_count fixed_sizes
+    set keepout_line "keep-out: [dict size $fixed_sizes] repeaters keep their size, within [dict get $keepout distance]\
+      um of the $net_count nets of $end_count endpoints under the margin plus [dict get $keepout slack] ps"
+    report_step $keepout_line
+  }
+  swap_repeaters size 1 $fixed_sizes
   set size_masters [current_masters]
   set resized [resized_cells [changed_cells $vt_masters $size_masters] $vt_masters $size_masters]
   report_step "[llength [changed_cells $vt_masters $size_masters]] more repeaters swapped, [llength $resized] of them\
@@ -912,7 +1085,11 @@ foreach {key label} {drc "router check violations" antennas "antenna violations"
 }
 lappend summary "" {*}$table "" \
   "margins: setup $recover_setup_margin ps, hold $recover_hold_margin ps at every corner, guard $recover_route_guard\
-  ps on the swaps" \
+  ps on the swaps"
+if {$keepout_line ne ""} {
+  lappend summary $keepout_line
+}
+lappend summary \
   "margin check: Vt swaps [llength $vt_misses] paths under the margin, [expr {$size_run ? "size swaps\
   [llength $misses] with [llength $undo_lines] swaps taken back" : "size swaps not run"}]" \
   $choice
