@@ -4,7 +4,6 @@
 
 package cse_ref_pkg;
 
-  localparam int SLICES = 8;
   localparam int COUNTERS = 256;
   localparam int THRESHOLD_CLASSES = 16;
   localparam int FRAME_RECORDS = 16;
@@ -310,7 +309,9 @@ package cse_ref_pkg;
     endfunction
   endclass
 
-  class cse_model;
+  // The top, with SLICES slices
+  // The slice field keeps its three bits, so a threshold or class command can name a slice the top does not have.
+  class cse_model #(int SLICES = 8);
     cse_slice_model slices[SLICES];
     int unsigned snapshots_accepted;
     bit busy;
@@ -344,6 +345,8 @@ package cse_ref_pkg;
       int class_id;
       bit kind;
       int index;
+      bit slice_bad;
+      bit write_slice_bad;
       u64 value;
       opcode = words[0][31:28];
       slice = words[0][27:25];
@@ -351,11 +354,14 @@ package cse_ref_pkg;
       class_id = words[0][23:20];
       kind = words[0][16];
       index = words[0][15:8];
+      // A write to all slices ignores the slice field, and a read never does
+      slice_bad = slice >= SLICES;
+      write_slice_bad = slice_bad && !all_slices;
       started = 1'b0;
       response.delete();
       case (opcode)
         OP_WRITE_THRESHOLD: begin
-          if (class_id >= THRESHOLD_CLASSES) begin
+          if (class_id >= THRESHOLD_CLASSES || write_slice_bad) begin
             response.push_back(response_word(opcode, STATUS_BAD_ARGUMENT));
           end else if (busy) begin
             response.push_back(response_word(opcode, STATUS_BUSY));
@@ -373,7 +379,7 @@ package cse_ref_pkg;
           end
         end
         OP_READ_THRESHOLD: begin
-          if (class_id >= THRESHOLD_CLASSES) begin
+          if (class_id >= THRESHOLD_CLASSES || slice_bad) begin
             response.push_back(response_word(opcode, STATUS_BAD_ARGUMENT));
           end else begin
             value = kind ? slices[slice].threshold_packets[class_id] : slices[slice].threshold_bytes[class_id];
@@ -383,7 +389,7 @@ package cse_ref_pkg;
           end
         end
         OP_WRITE_CLASS: begin
-          if (class_id >= THRESHOLD_CLASSES) begin
+          if (class_id >= THRESHOLD_CLASSES || write_slice_bad) begin
             response.push_back(response_word(opcode, STATUS_BAD_ARGUMENT));
           end else if (busy) begin
             response.push_back(response_word(opcode, STATUS_BUSY));
@@ -395,7 +401,10 @@ package cse_ref_pkg;
           end
         end
         OP_READ_CLASS: begin
-          response.push_back(response_word(opcode, STATUS_OK, {12'b0, slices[slice].class_map[index]}));
+          if (slice_bad)
+            response.push_back(response_word(opcode, STATUS_BAD_ARGUMENT));
+          else
+            response.push_back(response_word(opcode, STATUS_OK, {12'b0, slices[slice].class_map[index]}));
         end
         OP_SNAPSHOT: begin
           if (busy) begin

@@ -2,10 +2,24 @@
 
 `timescale 1ns/1ps
 
+// Slice count of the top under test
+// The four-slice design files define CSE_SLICES=4 for the bench, and the eight-slice ones define nothing. The
+// preprocessor cannot compare values, so the define's presence chooses the top. CSE_SLICES itself stays undefined
+// for eight slices, since later files of the build take its absence to mean the eight-slice top.
+`ifdef CSE_SLICES
+`define CSE_BENCH_SLICES `CSE_SLICES
+`define CSE_TOP_MODULE cse_top4
+`else
+`define CSE_BENCH_SLICES 8
+`define CSE_TOP_MODULE cse_top
+`endif
+
 module tb_cse;
 
   import cse_ref_pkg::*;
 
+  localparam int SLICES = `CSE_BENCH_SLICES;
+  localparam int SCAN_CHAINS = 4 * SLICES + 4;
   localparam real EXPORT_PERIOD = 1.0;
   localparam real DRIVE_DELAY = 0.1;
   localparam int ERROR_LIMIT = 20;
@@ -30,11 +44,11 @@ module tb_cse;
   logic rst_export_n = 1'b0;
 
   // Ports
-  logic [7:0] upd_valid = '0;
+  logic [SLICES-1:0] upd_valid = '0;
   logic [7:0] upd_index [SLICES];
   logic [23:0] upd_bytes [SLICES];
   logic [7:0] upd_packets [SLICES];
-  wire [7:0] upd_ready;
+  wire [SLICES-1:0] upd_ready;
   logic cfg_in_valid = 1'b0;
   wire cfg_in_ready;
   logic [31:0] cfg_in_data = '0;
@@ -47,10 +61,10 @@ module tb_cse;
   wire exp_first;
   wire exp_last;
   logic scan_en = 1'b0;
-  logic [35:0] scan_in = '0;
-  wire [35:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
 
-  cse_top dut (
+  `CSE_TOP_MODULE dut (
     .clk           (clk),
     .clk_export    (clk_export),
     .rst_n         (rst_n),
@@ -75,6 +89,7 @@ module tb_cse;
     .upd3_index    (upd_index[3]),
     .upd3_bytes    (upd_bytes[3]),
     .upd3_packets  (upd_packets[3]),
+`ifndef CSE_SLICES
     .upd4_valid    (upd_valid[4]),
     .upd4_ready    (upd_ready[4]),
     .upd4_index    (upd_index[4]),
@@ -95,6 +110,7 @@ module tb_cse;
     .upd7_index    (upd_index[7]),
     .upd7_bytes    (upd_bytes[7]),
     .upd7_packets  (upd_packets[7]),
+`endif
     .cfg_in_valid  (cfg_in_valid),
     .cfg_in_ready  (cfg_in_ready),
     .cfg_in_data   (cfg_in_data),
@@ -110,6 +126,13 @@ module tb_cse;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+`ifdef CSE_SLICES
+  initial
+    if (SLICES != 4)
+      $fatal(1, "BENCH FAIL: CSE_SLICES is %0d; the bench builds cse_top without it and cse_top4 with CSE_SLICES=4",
+             SLICES);
+`endif
 
   // Update stimulus of one port
   class update_source;
@@ -180,7 +203,7 @@ module tb_cse;
   int unsigned seed = 1;
   int error_count = 0;
   cse_random rng;
-  cse_model model;
+  cse_model #(SLICES) model;
   update_source sources[SLICES];
   bit finished = 1'b0;
   bit verbose = 1'b0;
@@ -501,8 +524,8 @@ module tb_cse;
       core_resets++;
     end
     if (in_stop_window) begin
-      any_ready = (upd_ready !== 8'h00) || (cfg_in_ready !== 1'b0);
-      all_ready = (upd_ready === 8'hFF) && (cfg_in_ready === 1'b1);
+      any_ready = (upd_ready !== '0) || (cfg_in_ready !== 1'b0);
+      all_ready = (upd_ready === '1) && (cfg_in_ready === 1'b1);
       if (rst_n === 1'b1 && all_ready) begin
         core_reset_active = 1'b0;
         core_up = 1'b1;
@@ -530,7 +553,7 @@ module tb_cse;
 
     // Check the ready rules
     busy_before = model.busy;
-    if (core_up && !core_reset_active && !busy_before && upd_ready !== 8'hFF)
+    if (core_up && !core_reset_active && !busy_before && upd_ready !== '1)
       fail($sformatf("upd_ready %b low outside a scan", upd_ready));
     if (awaiting_response && cfg_in_ready !== 1'b0)
       fail("cfg_in_ready high before the response was accepted");
@@ -596,7 +619,7 @@ module tb_cse;
       cfg_out_hold = (cfg_out_valid === 1'b1);
       cfg_out_held = cfg_out_data;
     end
-    if (quiet_window && (cfg_out_valid !== 1'b0 || upd_valid != 8'h00))
+    if (quiet_window && (cfg_out_valid !== 1'b0 || upd_valid != '0))
       fail("core activity in the idle window");
   endtask
 
@@ -1045,7 +1068,7 @@ module tb_cse;
       sources[s].list.delete();
     end
     cycles = 0;
-    while (upd_valid != 8'h00) begin
+    while (upd_valid != '0) begin
       @(posedge clk);
       if (++cycles > 10000) begin
         fail("update ports never accepted the last update");
@@ -1060,7 +1083,7 @@ module tb_cse;
     cycles = 0;
     do begin
       @(posedge clk);
-      busy = upd_valid != 8'h00;
+      busy = upd_valid != '0;
       foreach (sources[s])
         busy |= sources[s].mode != SOURCE_IDLE;
       if (++cycles > limit) begin
@@ -1201,6 +1224,11 @@ module tb_cse;
 
   // Tests
 
+  // Slice numbers above the top's own fold onto its slices, so the eight-slice cases run on a smaller top too
+  function automatic int fold(int slice);
+    return slice % SLICES;
+  endfunction
+
   function automatic void check_scan_share();
     for (int s = 0; s < SLICES; s++)
       if (offered_scan[s] > 0 && 100 * accepted_scan[s] < 75 * offered_scan[s])
@@ -1215,7 +1243,7 @@ module tb_cse;
 
     // Settings that the reset must return to their reset values
     write_threshold(2, 1'b0, 2, 1'b0, 64'd5000);
-    write_threshold(6, 1'b0, 7, 1'b1, 64'd3);
+    write_threshold(fold(6), 1'b0, 7, 1'b1, 64'd3);
     write_class(3, 1'b0, 17, 2);
     write_threshold(0, 1'b1, 0, 1'b0, 64'd0);
     wait_commands();
@@ -1246,8 +1274,8 @@ module tb_cse;
     // Read back the reset values
     send(command_word(OP_READ_STATUS));
     send(command_word(OP_READ_THRESHOLD, 2, 1'b0, 2, 1'b0));
-    send(command_word(OP_READ_THRESHOLD, 6, 1'b0, 7, 1'b1));
-    send(command_word(OP_READ_THRESHOLD, 5, 1'b0, 0, 1'b0));
+    send(command_word(OP_READ_THRESHOLD, fold(6), 1'b0, 7, 1'b1));
+    send(command_word(OP_READ_THRESHOLD, fold(5), 1'b0, 0, 1'b0));
     send(command_word(OP_READ_CLASS, 3, 1'b0, 0, 1'b0, 17));
     wait_commands();
 
@@ -1282,7 +1310,7 @@ module tb_cse;
     wait_mid_frame();
     exp_ready_mode = READY_HIGH;
     send(command_word(OP_READ_STATUS));
-    send(command_word(OP_READ_THRESHOLD, 4, 1'b0, 0, 1'b0));
+    send(command_word(OP_READ_THRESHOLD, fold(4), 1'b0, 0, 1'b0));
     export_reset(20);
     wait_commands();
 
@@ -1439,10 +1467,10 @@ module tb_cse;
     sources[1].add(8'd0, 24'd5, 8'd1);
     sources[2].add(8'd0, 24'd5, 8'd1);
     sources[3].add(8'd1, 24'd5, 8'd1);
-    sources[4].add(8'd1, 24'd5, 8'd1);
-    sources[5].add(8'd2, 24'd7, 8'd1);
-    sources[6].add(8'd2, 24'd7, 8'd1);
-    sources[7].add(8'd200, 24'd9, 8'd1);
+    sources[fold(4)].add(8'd1, 24'd5, 8'd1);
+    sources[fold(5)].add(8'd2, 24'd7, 8'd1);
+    sources[fold(6)].add(8'd2, 24'd7, 8'd1);
+    sources[fold(7)].add(8'd200, 24'd9, 8'd1);
     wait_sources();
     wait_core(20);
 
@@ -1468,31 +1496,31 @@ module tb_cse;
     // Two updates to counter 1 after the first bubble, two edges apart and back to back
     void'(place(3, bubble + 1, 8'd1, 24'd1, 8'd1, bubble));
     void'(place(3, bubble + 3, 8'd1, 24'd1, 8'd1, bubble));
-    void'(place(4, bubble + 1, 8'd1, 24'd1, 8'd1, bubble));
-    void'(place(4, bubble + 2, 8'd1, 24'd1, 8'd1, bubble));
+    void'(place(fold(4), bubble + 1, 8'd1, 24'd1, 8'd1, bubble));
+    void'(place(fold(4), bubble + 2, 8'd1, 24'd1, 8'd1, bubble));
 
     // First touch of counter 2 two edges and one edge before its own bubble
-    void'(place(5, bubble + 8 - 2, 8'd2, 24'd1, 8'd1, bubble));
-    void'(place(6, bubble + 8 - 1, 8'd2, 24'd1, 8'd1, bubble));
+    void'(place(fold(5), bubble + 8 - 2, 8'd2, 24'd1, 8'd1, bubble));
+    void'(place(fold(6), bubble + 8 - 1, 8'd2, 24'd1, 8'd1, bubble));
 
     // Fill every other free edge after the freeze with first touches of counters the scan has not reached
     for (int s = 5; s <= 6; s++) begin
       next_counter = 8'd3;
       for (edge_offset = 4; edge_offset <= length; edge_offset++)
-        if (!(edge_offset >= bubble && (edge_offset - bubble) % 4 == 0) && script[s][edge_offset - 1][40]) begin
-          script[s][edge_offset - 1] = {1'b0, next_counter, 24'(rng.next()), 8'(rng.below(256))};
+        if (!(edge_offset >= bubble && (edge_offset - bubble) % 4 == 0) && script[fold(s)][edge_offset - 1][40]) begin
+          script[fold(s)][edge_offset - 1] = {1'b0, next_counter, 24'(rng.next()), 8'(rng.below(256))};
           next_counter++;
         end
     end
 
     // Counters two apart and three in a row in the middle of the scan
     edge_offset = bubble + 4 * 20;
-    void'(place(7, edge_offset + 1, 8'd200, 24'd1, 8'd1, bubble));
-    void'(place(7, edge_offset + 2, 8'd202, 24'd1, 8'd1, bubble));
-    void'(place(7, edge_offset + 3, 8'd200, 24'd2, 8'd1, bubble));
-    void'(place(7, edge_offset + 5, 8'd201, 24'd1, 8'd1, bubble));
-    void'(place(7, edge_offset + 6, 8'd201, 24'd2, 8'd1, bubble));
-    void'(place(7, edge_offset + 7, 8'd201, 24'd4, 8'd1, bubble));
+    void'(place(fold(7), edge_offset + 1, 8'd200, 24'd1, 8'd1, bubble));
+    void'(place(fold(7), edge_offset + 2, 8'd202, 24'd1, 8'd1, bubble));
+    void'(place(fold(7), edge_offset + 3, 8'd200, 24'd2, 8'd1, bubble));
+    void'(place(fold(7), edge_offset + 5, 8'd201, 24'd1, 8'd1, bubble));
+    void'(place(fold(7), edge_offset + 6, 8'd201, 24'd2, 8'd1, bubble));
+    void'(place(fold(7), edge_offset + 7, 8'd201, 24'd4, 8'd1, bubble));
 
     // Run the scripted snapshot, then the next to collect the later updates
     note("scripted updates around the freeze and the first scan slots");
@@ -1548,7 +1576,7 @@ module tb_cse;
       send(command_word(OP_READ_CLASS, s, 1'b0, 0, 1'b0, 16 * rng.below(12) + s));
     end
     send(command_word(OP_READ_CLASS, 0, 1'b0, 0, 1'b0, 10));
-    send(command_word(OP_READ_THRESHOLD, 7, 1'b1, 7, 1'b0));
+    send(command_word(OP_READ_THRESHOLD, fold(7), 1'b1, 7, 1'b0));
     wait_commands();
 
     // Intervals of small updates, a snapshot after each
@@ -1587,6 +1615,65 @@ module tb_cse;
     finish_run();
   endtask
 
+  // Threshold and class commands to slice numbers the top does not have
+  // The slice field keeps three bits on a smaller top. With bit 24 clear, each of these commands is answered
+  // BAD_ARGUMENT, before BUSY and after the data words of WRITE_THRESHOLD, and a read is refused whatever bit 24
+  // holds. A read of the slice that the number would reach without its high bit follows each one. A write with bit 24
+  // set ignores the field and reaches every slice, or is BUSY during a scan.
+  task automatic absent_slice_commands(bit during_scan);
+    int absent [4];
+    int bad_class;
+    int all_class;
+    int bad_counter;
+    int all_counter;
+    if (model.busy != during_scan)
+      fail($sformatf("the top is %s before the commands to absent slices", model.busy ? "busy" : "idle"));
+    for (int j = 0; j < 4; j++)
+      absent[j] = SLICES + (j + int'(during_scan)) % (8 - SLICES);
+    bad_class = 9 + int'(during_scan);
+    all_class = 13 + int'(during_scan);
+    bad_counter = 40 + int'(during_scan);
+    all_counter = 44 + int'(during_scan);
+    note($sformatf("commands to slices %0d, %0d, %0d and %0d while %s", absent[0], absent[1], absent[2], absent[3],
+                   during_scan ? "busy" : "idle"));
+
+    // One of each, with bit 24 clear
+    write_threshold(absent[0], 1'b0, bad_class, 1'b1, 64'h0BAD_0000_0000_0000 + u64'(absent[0]));
+    send(command_word(OP_READ_THRESHOLD, fold(absent[0]), 1'b0, bad_class, 1'b1));
+    write_class(absent[1], 1'b0, bad_counter, 11);
+    send(command_word(OP_READ_CLASS, fold(absent[1]), 1'b0, 0, 1'b0, bad_counter));
+    send(command_word(OP_READ_THRESHOLD, absent[2], 1'b0, bad_class, 1'b1));
+    send(command_word(OP_READ_THRESHOLD, fold(absent[2]), 1'b0, bad_class, 1'b1));
+    send(command_word(OP_READ_CLASS, absent[3], 1'b0, 0, 1'b0, bad_counter));
+    send(command_word(OP_READ_CLASS, fold(absent[3]), 1'b0, 0, 1'b0, bad_counter));
+
+    // Reads with bit 24 set, and the commands that ignore the field
+    send(command_word(OP_READ_THRESHOLD, absent[1], 1'b1, bad_class, 1'b0));
+    send(command_word(OP_READ_STATUS, absent[2]));
+    send(command_word(OP_READ_CLASS, absent[3], 1'b1, 0, 1'b0, bad_counter));
+    if (during_scan)
+      send(command_word(OP_SNAPSHOT, absent[0]));
+
+    // Writes to all slices
+    write_threshold(absent[2], 1'b1, all_class, 1'b0, 64'h0A11_0000_0000_0000 + u64'(absent[2]));
+    write_class(absent[3], 1'b1, all_counter, 12);
+    send(command_word(OP_READ_STATUS, absent[1]));
+    wait_commands();
+    if (during_scan && !model.busy)
+      fail("the scan ended before the commands to absent slices were answered");
+
+    // Every slice keeps its registers, apart from the writes to all slices
+    for (int s = 0; s < SLICES; s++) begin
+      send(command_word(OP_READ_THRESHOLD, s, 1'b0, bad_class, 1'b1));
+      send(command_word(OP_READ_THRESHOLD, s, 1'b0, all_class, 1'b0));
+      send(command_word(OP_READ_CLASS, s, 1'b0, 0, 1'b0, bad_counter));
+      send(command_word(OP_READ_CLASS, s, 1'b0, 0, 1'b0, all_counter));
+    end
+    wait_commands();
+    note($sformatf("registers of slices 0 to %0d read back, %0d responses checked so far", SLICES - 1,
+                   responses_checked));
+  endtask
+
   task automatic test_config();
     cfg_gap_percent = 30;
     power_up();
@@ -1604,22 +1691,30 @@ module tb_cse;
       write_threshold(2, 1'b0, THRESHOLD_CLASSES, 1'b0, 64'h1234);
       write_threshold(0, 1'b1, 15, 1'b1, 64'h99);
       send(command_word(OP_READ_THRESHOLD, 1, 1'b0, THRESHOLD_CLASSES + 1, 1'b1));
-      write_class(4, 1'b0, 33, THRESHOLD_CLASSES);
-      write_class(4, 1'b1, 34, 15);
+      write_class(fold(4), 1'b0, 33, THRESHOLD_CLASSES);
+      write_class(fold(4), 1'b1, 34, 15);
     end
     send(command_word(OP_READ_THRESHOLD, 2, 1'b0, 0, 1'b0));
     send(command_word(OP_READ_THRESHOLD, 0, 1'b0, 7, 1'b1));
-    send(command_word(OP_READ_CLASS, 4, 1'b0, 0, 1'b0, 33));
-    send(command_word(OP_READ_CLASS, 4, 1'b0, 0, 1'b0, 34));
+    send(command_word(OP_READ_CLASS, fold(4), 1'b0, 0, 1'b0, 33));
+    send(command_word(OP_READ_CLASS, fold(4), 1'b0, 0, 1'b0, 34));
 
     // A write to all slices is answered once and reaches each
     write_threshold(0, 1'b1, 5, 1'b1, 64'hDEAD_BEEF_0123_4567);
-    write_class(6, 1'b0, 255, 7);
+    write_class(fold(6), 1'b0, 255, 7);
     for (int s = 0; s < SLICES; s++)
       send(command_word(OP_READ_THRESHOLD, s, 1'b0, 5, 1'b1));
-    send(command_word(OP_READ_CLASS, 6, 1'b0, 0, 1'b0, 255));
-    send(command_word(OP_READ_CLASS, 5, 1'b0, 0, 1'b0, 255));
+    send(command_word(OP_READ_CLASS, fold(6), 1'b0, 0, 1'b0, 255));
+    send(command_word(OP_READ_CLASS, fold(5), 1'b0, 0, 1'b0, 255));
     wait_commands();
+
+    // Slice numbers the top does not have, idle and then during a scan
+    if (SLICES < 8) begin
+      absent_slice_commands(1'b0);
+      start_snapshot();
+      absent_slice_commands(1'b1);
+      wait_done();
+    end
 
     // Writes and a second SNAPSHOT during the scan, with updates on two cycles in three
     set_all_random(67);
@@ -1671,13 +1766,15 @@ module tb_cse;
     write_threshold(3, 1'b0, 1, 1'b0, 64'd77);
     write_class(2, 1'b1, 9, 5);
     send(command_word(OP_READ_THRESHOLD, 3, 1'b0, 1, 1'b0));
-    send(command_word(OP_READ_CLASS, 7, 1'b0, 0, 1'b0, 9));
+    send(command_word(OP_READ_CLASS, fold(7), 1'b0, 0, 1'b0, 9));
     send(command_word(OP_READ_STATUS));
     finish_run();
   endtask
 
   task automatic test_backpressure();
     longint low_before [SLICES];
+    int south;
+    south = SLICES / 2;
     set_all_random();
     power_up();
     write_threshold(0, 1'b1, 0, 1'b0, 64'd0);
@@ -1712,7 +1809,7 @@ module tb_cse;
 
     // Load one slice at a time with the stream stopped
     // The other slices finish their scans during the stop, and the done status must wait for the loaded one. Each
-    // loaded slice exports every counter, so no delta is left pending once all eight have had their turn.
+    // loaded slice exports every counter, so no delta is left pending once every slice has had its turn.
     note("one slice loaded at a time, stream stopped");
     stop_updates();
     write_threshold(0, 1'b1, 0, 1'b0, '1);
@@ -1729,23 +1826,23 @@ module tb_cse;
       write_threshold(s, 1'b0, 0, 1'b0, '1);
     end
 
-    // Hold the last beat of a one-record frame at the port of slice 4, behind the frames of slice 0
-    note("slice 4 holds the last beat of a frame with the stream stopped");
+    // Hold the last beat of a one-record frame at the port of the south slice of column 0, behind the frames of slice 0
+    note($sformatf("slice %0d holds the last beat of a frame with the stream stopped", south));
     write_threshold(0, 1'b1, 0, 1'b0, 64'd1);
     write_threshold(0, 1'b1, 0, 1'b1, 64'd1);
     wait_commands();
     exp_ready_mode = READY_LOW;
     for (int i = 0; i < 96; i++)
       sources[0].add(8'(i), 24'd1, 8'd1);
-    sources[4].add(8'd0, 24'd1, 8'd1);
+    sources[south].add(8'd0, 24'd1, 8'd1);
     wait_sources();
     take_snapshot();
 
-    // Stage seven full frames and two records of slice 4, the last two closing the scan
-    // Slice 4 cannot start its next frame while that beat waits, so no row is read before staging is full.
-    note("slice 4 fills its staging with seven frames and two records");
+    // Stage seven full frames and two records of that slice, the last two closing the scan
+    // The slice cannot start its next frame while that beat waits, so no row is read before staging is full.
+    note($sformatf("slice %0d fills its staging with seven frames and two records", south));
     for (int i = 142; i < COUNTERS; i++)
-      sources[4].add(8'(i), 24'd1, 8'd1);
+      sources[south].add(8'(i), 24'd1, 8'd1);
     wait_sources();
     start_snapshot();
     wait_core(1700);
