@@ -444,9 +444,9 @@ module cse_top4 #(
   always @(posedge clk) begin
     if (reset_seen && !logic_rst_q) begin
       snap_start_together : assert (slice_snap_start == '0 || slice_snap_start == '1)
-        else $error("cse_top: snap_start differs between slices (%b)", slice_snap_start);
+        else $error("cse_top4: snap_start differs between slices (%b)", slice_snap_start);
       snap_start_on_time : assert (slice_snap_start[0] == snapshot_history_q[3])
-        else $error("cse_top: snap_start is not three edges after the SNAPSHOT was accepted");
+        else $error("cse_top4: snap_start is not three edges after the SNAPSHOT was accepted");
     end
   end
 `endif
