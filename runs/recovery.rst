@@ -229,3 +229,64 @@ build closes both gaps: its tops were placed and routed against the recovered sl
 command judged all four recovered layouts, with DRC and LVS by its decks, IR drop, the gate-level bench and the
 proofs against the RTL (runs/release-1.0.rst). The recovered slices' LEF abstracts are the same file as
 views/cse_slice.lef, which each revision's sign-off checks. Every swap keeps the cell's function.
+
+Why the size swaps fail at the tops
+-----------------------------------
+
+At every top so far the size swaps put a few FF hold paths under the margin, so the tops kept their Vt swaps alone.
+The cause was found on the 1.125 GHz tops' ECO layouts (``cse_top-base`` and ``cse_top-varlen``, the layouts of
+release 1.1) with the stage run in a study folder of its own. First the stage as committed was run again, and it
+reproduced the build's summary, misses and layouts byte for byte.
+
+No missed path runs through a resized or taken-back repeater, and no net of one, data or clock, drives or loads such
+a repeater. The paths lose slack to the new wires of the resized repeaters' nets, which change the coupling of the
+nets beside them, and to the router, which also moves wires of nets that no swap touches: between the Vt and size
+layouts of ``base`` 3,027 nets changed their wires, 402 of them with no swapped cell, 29 of those clock nets. Timed
+at FF on the Vt and size layouts (capacitance in fF):
+
+.. code-block:: text
+
+   u_cfg_tx.read_first_q[31]/SI                 hold 8.555 -> 8.510 ps
+     launch  _00126_ (QN to SI, wire unchanged)   1.479 -> 1.453 fF, QN delay -0.082 ps
+   u_export_fifo.g_entry[9].word_q[30]/SI        hold 9.691 -> 9.408 ps
+     capture clknet_leaf_0__09028_ (unchanged)    16.855 -> 17.255 fF, delay +0.131 ps
+     launch  clknet_leaf_5_clk (moved)            29.951 -> 29.797 fF
+   u_export_fifo.g_entry[12].word_q[128]/SI      hold 9.780 -> 9.585 ps
+     capture clknet_leaf_2__09031_ (moved)        15.958 -> 16.229 fF
+
+Over the 829 FF hold endpoints under 15 ps that no swap touched, the new wires cost up to 0.69 ps. An endpoint that
+``eco.odb`` already has under the 10 ps margin may lose nothing, and there are 12 in ``base`` and 11 in ``varlen``.
+Taking swaps back cannot mend it, because each round routes the taken-back cells' nets once more and the old wires
+do not come back (``base`` went from 13 misses to 6, 7, 6 and 5 over the four rounds). The clock trunk nets above
+the paths' common point also gain 0.3 to 1.05 fF, which the clock reconvergence pessimism removal takes back to
+within 0.001 ps but not to zero.
+
+The fix is a setting of the stage, ``recover_path_keepout``, off unless a level sets it. At the start of the size
+phase the stage takes every endpoint under its margin plus ``slack`` ps at any corner, with its data nets and every
+clock net from the root to both registers, and every repeater whose pins or old wires come within ``distance`` um of
+a wire of those nets keeps its size (Vt steps stay allowed). Three forms were tried on the eight-slice tops:
+
+=========================================================== =============================== ===============================
+Keep-out                                                    ``base``                        ``varlen``
+=========================================================== =============================== ===============================
+1. Data nets and clock branches below the last shared clock Failed: 2 paths under the       Passed: 198 resized, 7.724 uW
+   net, ``{slack 1 distance 1}``, the repeater's pin box    margin after 4 rounds, each     of repeater leakage
+                                                            under 0.0005 ps short, from
+                                                            trunk nets
+2. As 1, with every clock net from the root                 Passed: 84 resized, 4.904 uW    Failed: 1 path, from a new wire
+                                                                                            3 um outside its net's pin box
+                                                                                            and 0.26 um from the trunk
+3. As 2, with the box of the repeater's pins and old        Passed: 44 resized, 4.908 uW    Passed: 30 resized, 7.735 uW
+   wires, ``{slack 1 distance 2}``                          (Vt swaps alone 4.912 uW)       (Vt swaps alone 7.737 uW)
+=========================================================== =============================== ===============================
+
+With the third form both tops hand on Vt and size swaps, every endpoint that ``eco.odb`` has under the margin keeps
+its slack exactly, and the router, the stage's own check and the antenna check find nothing. Without the setting the
+stage's layouts and reports are byte-identical to before, at both tops and in the slice, so the released grades do
+not change. The gain is small: the endpoints under the margin share the clock trunk and the spine's leaf nets, so the
+keep-out holds about 80% of the repeaters at their size and the size swaps save under 0.01 uW.
+
+The four-slice top turns the setting on (flow/cse_top4.cfg.tcl). Its development layouts hand on Vt and size swaps
+with no path under the margin, but the keep-out holds 7,897 of 8,372 repeaters in ``base`` and 8,337 of 8,813 in ``varlen``,
+and only 4 and 0 repeaters take a smaller size. The size swaps therefore pass at the top now, and what limits them is
+the number of endpoints that the ECO stage leaves near the hold margin.
