@@ -126,7 +126,8 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	cat $(CHECKS_LOG); \
 	$(MAKE) synth-top4 top4-gds top4-extract top4-check check-floorplan-top4-bad || exit 1; \
 	{ $(MAKE) -k TOP_LEVEL=cse_top4 check-cells-top scan-shift-top reset-x-chip reset-x-rtl check-spares-top \
-	    flat-timing idle-power hold-buffers CHECK_STAGE=final; } > $(CHECKS_LOG_TOP4) 2>&1 & checks=$$!; \
+	    check-spares-strips-bad flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers \
+	    CHECK_STAGE=final; } > $(CHECKS_LOG_TOP4) 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/cse_top4.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	  $(SIGNOFF_RELEASE) || failed="$$failed $(TOP4)"; \
 	wait $$checks || failed="$$failed checks4-$(REVISION)"; \
