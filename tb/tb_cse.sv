@@ -1531,6 +1531,44 @@ module tb_cse;
     finish_run();
   endtask
 
+  // Byte thresholds of 2^27 in every class, with no packet threshold
+  // Counters 208 + 2c and 209 + 2c of every slice take class c. The first ends one byte under the threshold, with every
+  // lower bit set and bit 27 clear, and the second reaches it; every other counter of the class stays far under it. A
+  // comparator that sees a delta bit at or above bit 27 set where it is clear exports a record that the model does
+  // not expect. The eight-slice runs keep their signed-off traffic, so only a smaller top runs this.
+  task automatic high_byte_thresholds();
+    u64 threshold;
+    int under;
+    int at;
+    threshold = 64'h0800_0000;
+    note($sformatf("byte threshold 0x%0h in every class of every slice", threshold));
+    for (int c = 0; c < THRESHOLD_CLASSES; c++) begin
+      write_threshold(0, 1'b1, c, 1'b0, threshold);
+      write_threshold(0, 1'b1, c, 1'b1, '1);
+      write_class(0, 1'b1, 208 + 2 * c, c);
+      write_class(0, 1'b1, 209 + 2 * c, c);
+    end
+    wait_commands();
+
+    // Eight full increments and the rest
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < THRESHOLD_CLASSES; c++) begin
+        under = 208 + 2 * c;
+        at = 209 + 2 * c;
+        for (int i = 0; i < 8; i++) begin
+          sources[s].add(8'(under), 24'hFF_FFFF, 8'd0);
+          sources[s].add(8'(at), 24'hFF_FFFF, 8'd0);
+        end
+        sources[s].add(8'(under), 24'd7, 8'd0);
+        sources[s].add(8'(at), 24'd8, 8'd0);
+      end
+    wait_sources();
+    note($sformatf("counter 208 of slice 0 holds 0x%0h bytes and counter 209 0x%0h since their last export",
+                   model.slices[0].live_bytes[208] - model.slices[0].last_bytes[208],
+                   model.slices[0].live_bytes[209] - model.slices[0].last_bytes[209]));
+    take_snapshot();
+  endtask
+
   task automatic test_threshold();
     u64 byte_levels[$];
     u64 packet_levels[$];
@@ -1612,6 +1650,8 @@ module tb_cse;
     send(command_word(OP_READ_THRESHOLD, 3, 1'b0, 5, 1'b0));
     wait_commands();
     wait_done();
+    if (SLICES < 8)
+      high_byte_thresholds();
     finish_run();
   endtask
 
