@@ -101,3 +101,29 @@ configurations, with the same scores: 26 of 30 (86.7%, bar 85%) and 20 of 20 in 
 
 The slice's snapshot figure now comes from this bench and counts from ``snap_start`` to ``snap_done`` at the slice
 (1,031 cycles). The 1,037 cycles of the top's bench count from the command to the done status.
+
+The four-slice top
+------------------
+
+``cse_top4`` is judged with the same bench under ``CSE_SLICES=4`` and against the same bars. Its draw differs from the
+eight-slice top's, because the instance names do. The first mutant run of ``cse_top4-base`` caught 27 of 30 (19 of 20
+in control logic). Three survivors were read against the RTL:
+
+- ``delta_bytes[27]`` stuck at 1 at the byte comparator of slice 2 (class 4 in the netlist). The random draw of
+  ``+test=threshold`` had given that class a threshold of all ones, which no delta with bit 27 forced on reaches. The
+  four-slice threshold run now sets a byte threshold of 2\ :sup:`27` for every class of every slice and brings one
+  counter of each class to 2\ :sup:`27` - 1 and one to 2\ :sup:`27`. It fails on the mutant::
+
+    BENCH FAIL at 10522.870 ns: frame of slice 2 snapshot 8, 16 records from counter 209: payload beat 1 0x2204..., expected 0xd100..., first difference in record 0 (counter 209 class 0 bytes 0x8000000 packets 0x0)
+
+- ``packer_busy`` stuck at 0 in the zone gate's busy term. ``packer_busy`` is high only from the first record of a
+  scan to the flush in the cycle after the last, and ``snapshot_active`` holds the zone gate open through all of those
+  cycles, since it clears only at the edge after ``snap_done``. The gate's enable is the same in every cycle, so no
+  register or port can change.
+- ``fetch_pending`` inverted in the delta unit, at its register (line 59) and at the fetch request (line 56, the
+  control draw). Both repeat the last-exported fetch in free cycles, which re-reads a row that changes only after its
+  delta is taken, as for the eight-slice top above. The register form also holds the zone gate open, which changes
+  power only.
+
+With the new case the development run caught 28 of 30 (19 of 20), lines 100% and branches 99.7%. Every eight-slice
+run's log is byte-identical with and without the new case.
