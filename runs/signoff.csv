@@ -155,6 +155,46 @@ cse_top-varlen-eco1,setup_slack_ns,0.019188
 cse_top-varlen-eco1,synth_cells,16802
 cse_top-varlen-eco1,timed_endpoints,32582
 cse_top-varlen-eco1,wire_length_um,287908
+cse_top4-base,bench_full_load_end_ns,3250
+cse_top4-base,bench_full_load_start_ns,256
+cse_top4-base,bench_idle_end_ns,6301
+cse_top4-base,bench_idle_start_ns,3301
+cse_top4-base,bench_scan_update_accept_pct,75
+cse_top4-base,bench_snapshot_cycles,1037
+cse_top4-base,bench_update_accept_pct,100
+cse_top4-base,cell_area_um2,3331.84
+cse_top4-base,core_area_um2,73249.9
+cse_top4-base,die_area_um2,73253.4
+cse_top4-base,excepted_endpoints,628
+cse_top4-base,exceptions,24
+cse_top4-base,hold_slack_ns,0.00817
+cse_top4-base,max_delays_ns,1.888
+cse_top4-base,period_ns,0.88889
+cse_top4-base,power_mw,249.948
+cse_top4-base,setup_slack_ns,0.069969
+cse_top4-base,synth_cells,11549
+cse_top4-base,timed_endpoints,22450
+cse_top4-base,wire_length_um,142788
+cse_top4-varlen,bench_full_load_end_ns,3223
+cse_top4-varlen,bench_full_load_start_ns,256
+cse_top4-varlen,bench_idle_end_ns,6274
+cse_top4-varlen,bench_idle_start_ns,3274
+cse_top4-varlen,bench_scan_update_accept_pct,75
+cse_top4-varlen,bench_snapshot_cycles,1037
+cse_top4-varlen,bench_update_accept_pct,100
+cse_top4-varlen,cell_area_um2,3401.32
+cse_top4-varlen,core_area_um2,73249.9
+cse_top4-varlen,die_area_um2,73253.4
+cse_top4-varlen,excepted_endpoints,628
+cse_top4-varlen,exceptions,24
+cse_top4-varlen,hold_slack_ns,0.008951
+cse_top4-varlen,max_delays_ns,1.888
+cse_top4-varlen,period_ns,0.88889
+cse_top4-varlen,power_mw,250.407
+cse_top4-varlen,setup_slack_ns,0.055996
+cse_top4-varlen,synth_cells,11549
+cse_top4-varlen,timed_endpoints,22450
+cse_top4-varlen,wire_length_um,143704
 cse_top_1200-base,bench_full_load_end_ns,3254
 cse_top_1200-base,bench_full_load_start_ns,241
 cse_top_1200-base,bench_idle_end_ns,6305
