@@ -20,6 +20,13 @@ The top's views come from the ECO'd top (``build/cse_top-REV-eco1``), the releas
 layers of the spares' slices. ``HANDOFF_TOP=cse_top-base`` delivers the base-layer top instead, which keeps the
 READ_STATUS fault of release 1.0. Both carry the same outline, pins and base layers.
 
+``make GRADE=1200 handoff`` delivers the 1.2 GHz grade into ``build/handoff_1200-REV/``, and ``make TOP_LEVEL=cse_top4
+handoff`` the four-slice engine of the 25.6 Tb/s switch into ``build/handoff4-REV/``. The four-slice hand-off holds
+the same kinds of file with ``cse_top4`` in place of ``cse_top``: its top places the released 1.125 GHz slice four
+times, in two rows of two, in an outline of 339.136 x 216 um, and its west-edge pins lie at the eight-slice block's
+positions (*Skiddaw-CSE interface*, section "Four-slice engine", and *Skiddaw-CSE implementation plan*, section
+"Four-slice derivative"). Every manifest names the product, the speed grade and the commit.
+
 =========================================== ==============================================================================
 File                                        Contents
 =========================================== ==============================================================================

@@ -628,6 +628,8 @@ Spare cells
 
 The top's spine keeps the eight-slice grid of clusters (two rows 15.12 um apart, 30.24 um along the spine), which
 gives 22 clusters at this width. Both strips get a row of the small strip clusters of the 1.2 GHz grade, at 47.52 um
-from x = 27.0 um, which centres seven clusters a strip on the die and puts every cell of the top within 29.3 um of a
-cluster (the worst point is the die's south-west corner). The field is 22 spine and 14 strip clusters, 33.36 um2, and
-the reach check covers every cell of the top (``spares_reach_scope core``).
+from x = 27.0 um, which centres seven clusters a strip on the die and puts every point of the rows within 29.3 um of
+a cluster (the worst point is the die's south-west corner). The reach check covers every cell of the top
+(``spares_reach_scope core``). The field is 22 spine and 14 strip clusters, 33.36 um2. The 14 strip clusters are
+worth 5.6 spine clusters, so the field is about 28 clusters' worth, and 1% of the top's standard-cell area (about
+3,370 um2 once routed) is 28 clusters. The eight-slice range of 0.8% to 1.5% therefore stands.

@@ -214,6 +214,18 @@ cse_top_1200-varlen, release      sign-off     +30.9      0         +7.0      no
 8f2bc1d: slices and ECO'd tops
 PASS under --release, views
 equal to release 1.1's
+cse_top4-base, first layout       routed       +71.4      0         +8.5      none       0            \-        `derivative.rst`_
+cse_top4-varlen, first layout     routed       +56.7      0         +8.8      none       0            \-        `derivative.rst`_
+cse_top-base and cse_top-varlen   recovery     \-         \-        \-        \-         0            \-        `recovery.rst`_
+ECO layouts, size-swap keep-out:
+two forms failed, the third
+passed
+cse_top4-base, keep-out           recovery     +71.4      0         +8.5      \-         0            3,369     `derivative.rst`_
+recovery: Vt and size swaps
+cse_top4-base, recording run:     sign-off     +70.0      0         +8.2      none       0            3,332     `derivative.rst`_
+PASS
+cse_top4-varlen, recording run:   sign-off     +56.0      0         +9.0      none       0            3,401     `derivative.rst`_
+PASS
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -234,5 +246,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _release-1.1.rst: release-1.1.rst
 .. _speed-1200.rst: speed-1200.rst
 .. _release-1.2.rst: release-1.2.rst
+.. _derivative.rst: derivative.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.
