@@ -93,6 +93,11 @@ Outline and pins against the other         identical        identical, both     
 revision and the 1.125 GHz grade                            levels                levels                compare-pins-grades
 ========================================== ================ ===================== ===================== ====================
 
+The worst setup and hold paths of the two 1.2 GHz tops' release sign-offs, in both modes, are in
+runs/paths/cse_top_1200-base.txt and runs/paths/cse_top_1200-varlen.txt, taken from this build's reports by
+scripts/worst_paths.py after the release. runs/speed-1200.rst holds only the paths of release 1.1's layouts timed at
+833.33 ps, before the grade's closure.
+
 The 1.125 GHz grade
 -------------------
 
