@@ -1946,6 +1946,23 @@ module tb_cse;
     end
   endtask
 
+  // Four more passing counters between the two, for variable records
+  // Variable records of the two counters share one row. These four take 6, 6, 6 and 7 bytes, so counter 255 starts
+  // at byte 29 of the row and the frame closes on a record that spills into a second row in either format. Only the
+  // first frame after a reset finds the drain as the reset left it. The eight-slice runs keep their signed-off
+  // traffic, so only a smaller top adds them.
+  task automatic add_row_spill_records();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 4; i++)
+        sources[s].add(8'(100 + i), 24'h01_0000 + 24'(16 * s + i), 8'd1);
+      sources[s].add(8'd103, 24'd0, 8'd255);
+    end
+  endtask
+
+  function automatic string first_records();
+    return (SLICES < 8) ? "six records a slice" : "two records a slice";
+  endfunction
+
   task automatic read_all_thresholds();
     for (int s = 0; s < SLICES; s++)
       for (int c = 0; c < THRESHOLD_CLASSES; c++)
@@ -2019,8 +2036,10 @@ module tb_cse;
   task automatic test_registers();
     int picked;
     add_two_records();
+    if (SLICES < 8)
+      add_row_spill_records();
     power_up();
-    note("first snapshot after power-up, two records a slice");
+    note({"first snapshot after power-up, ", first_records()});
     take_snapshot();
     wait_export();
 
@@ -2047,6 +2066,21 @@ module tb_cse;
       send(command_word(OP_READ_CLASS, picked, 1'b0, 0, 1'b0, i));
     wait_commands(100000);
 
+    // A smaller top reads back every slice
+    // Variable records carry no class, and every counter passes in the snapshot below, so a class that lands in a
+    // wrong entry shows only on a read. A write that also lands in another group of eight leaves that group holding
+    // the classes of counters 248 to 255.
+    if (SLICES < 8) begin
+      note("class maps of the other slices read back");
+      for (int s = 0; s < SLICES; s++) begin
+        if (s == picked)
+          continue;
+        for (int i = 0; i < COUNTERS; i++)
+          send(command_word(OP_READ_CLASS, s, 1'b0, 0, 1'b0, i));
+      end
+      wait_commands(100000);
+    end
+
     // Export every counter, each record carrying its class
     note("every counter exported with its class");
     for (int c = 0; c < THRESHOLD_CLASSES; c++)
@@ -2060,8 +2094,10 @@ module tb_cse;
     write_class(0, 1'b1, 77, 11);
     wait_commands();
     core_reset(1, command_word(OP_READ_STATUS));
-    note("first snapshot after the one-edge reset, two records a slice");
+    note({"first snapshot after the one-edge reset, ", first_records()});
     add_two_records();
+    if (SLICES < 8)
+      add_row_spill_records();
     wait_sources();
     take_snapshot();
     wait_export();
