@@ -125,5 +125,23 @@ in control logic). Three survivors were read against the RTL:
   delta is taken, as for the eight-slice top above. The register form also holds the zone gate open, which changes
   power only.
 
-With the new case the development run caught 28 of 30 (19 of 20), lines 100% and branches 99.7%. Every eight-slice
-run's log is byte-identical with and without the new case.
+With the new case the development run caught 28 of 30 (19 of 20), lines 100% and branches 99.7%.
+
+The recording run of ``cse_top4-varlen`` drew two more control survivors, both in slices that the four-slice runs
+did not read back:
+
+- The class map's group compare of group 22 stuck at 1 in slice 2, so every class write in that slice also lands in
+  counters 176 to 183. ``+test=registers`` writes every class in index order but read back one drawn slice, and
+  variable records carry no class. The four-slice registers run now reads back every slice's map and fails::
+
+    BENCH FAIL at 14014.861 ns: response 0x40000007, expected 0x4000000b
+
+- Staging's ``row_ready`` reset to 1 in slice 3. It shows only when the first frame after a reset closes on a record
+  that spills into a second row while the packer holds the write slot, and the two variable records of the run
+  shared one row. The four-slice registers run now gives every slice four more passing counters whose records spill,
+  and fails::
+
+    BENCH FAIL at 1196.870 ns: frame of slice 3 has CRC 0x00000000, computed 0xb69465dd
+
+Both were shown by hand on copies of the RTL with the mutant in the named slice alone. Every eight-slice run's log is
+byte-identical with and without the new cases.
