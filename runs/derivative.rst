@@ -94,6 +94,13 @@ The keep-out makes the size swaps pass, but it leaves almost nothing to resize, 
 margin share the clock trunk and the spine's leaf nets. The leakage that the size swaps could save is set by the
 endpoints that the ECO stage leaves near the margin, which is left open.
 
+Equivalence
+-----------
+
+Beside the sign-off's own proof, ``make equiv-top4`` proved the routed netlist of each revision equal to the RTL of
+``cse_top4``, with the scan enable held low and the slices compared at their pins (exit 0 in 6 s in both). The
+verdict lines are in tools/README.rst.
+
 Figures
 -------
 
