@@ -287,6 +287,6 @@ not change. The gain is small: the endpoints under the margin share the clock tr
 keep-out holds about 80% of the repeaters at their size and the size swaps save under 0.01 uW.
 
 The four-slice top turns the setting on (flow/cse_top4.cfg.tcl). Its development layouts hand on Vt and size swaps
-with no path under the margin, but the keep-out holds 7,897 of 8,372 repeaters in ``base`` and 8,337 of 8,813 in ``varlen``,
-and only 4 and 0 repeaters take a smaller size. The size swaps therefore pass at the top now, and what limits them is
-the number of endpoints that the ECO stage leaves near the hold margin.
+with no path under the margin, but the keep-out holds 7,897 of 8,372 repeaters in ``base`` and 8,337 of 8,813 in
+``varlen``, and only 4 and 0 repeaters take a smaller size. The size swaps therefore pass at the top now, and what
+limits them is the number of endpoints that the ECO stage leaves near the hold margin.
