@@ -142,5 +142,6 @@ longer spine. The flat setup equals the eight-slice figure because the worst fla
 the same layout. Hold at FF stays the thinnest margin: the worst paths are scan links into the broadcast's busy
 register (``base``, +8.2 ps) and in the configuration transmitter (``varlen``, +9.0 ps). runs/paths/ holds the worst
 setup and hold paths of each top's release sign-off. The mutant scores are
-those of the recording runs. A later bench case, added for a survivor of ``base`` (runs/mutants.rst), took
-``base`` to 28 of 30 in a development run of the function checks.
+those of the recording runs. The bench cases added afterwards for their survivors (runs/mutants.rst) took both
+revisions to 28 of 30 and 19 of 20 in the release build of 8fbbf52, whose four-slice layouts equal these byte for byte
+(runs/release-1.3.rst).

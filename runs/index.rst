@@ -226,6 +226,14 @@ cse_top4-base, recording run:     sign-off     +70.0      0         +8.2      no
 PASS
 cse_top4-varlen, recording run:   sign-off     +56.0      0         +9.0      none       0            3,401     `derivative.rst`_
 PASS
+cse_top4-base, release 1.3,       sign-off     +70.0      0         +8.2      none       0            3,332     `release-1.3.rst`_
+8fbbf52: PASS under --release
+cse_top4-varlen, release 1.3,     sign-off     +56.0      0         +9.0      none       0            3,401     `release-1.3.rst`_
+8fbbf52: PASS under --release
+Both grades, release 1.3,         sign-off     as 1.1,    0         as 1.1,   none       0            as 1.1,   `release-1.3.rst`_
+8fbbf52: released configurations               1.2                  1.2                                 1.2
+PASS under --release, views
+equal to their releases' sums
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -247,5 +255,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _speed-1200.rst: speed-1200.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _derivative.rst: derivative.rst
+.. _release-1.3.rst: release-1.3.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.
