@@ -28,7 +28,9 @@ How it was run
     ``make TOP_LEVEL=cse_top4 handoff-bad``        every damaged hand-off failed as it must. About 15 min
 === ============================================== ===================================================================
 
-``git status`` was empty before step 1 and after step 2. No run of the release build recorded figures. The release
+A first start of step 1 on commit 89874e1 was stopped after six minutes, in the 1.2 GHz slices' sign-offs, so that
+the release would carry two bench cases for mutant survivors of ``cse_top4-varlen`` (runs/mutants.rst); nothing of it
+is recorded here. ``git status`` was empty before step 1 and after step 2. No run of the release build recorded figures. The release
 runs' record check compared each configuration's main figures with runs/signoff.csv and passed.
 
 Verdicts
