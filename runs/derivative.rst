@@ -101,9 +101,9 @@ Beside the sign-off's own proof, ``make equiv-top4`` proved the routed netlist o
 ``cse_top4``, with the scan enable held low and the slices compared at their pins (exit 0 in 6 s in both). The
 verdict lines are in tools/README.rst.
 
-The first sign-off of ``cse_top4-base``, before the bench took the slice count, passed every layout and timing
-check and failed the bench and gate-level checks, whose bench still instantiated the eight-slice top ("cse_top4 must
-stand once, as dut"). It decided nothing else and was not recorded.
+The first sign-off of ``cse_top4-base``, before the bench took the slice count, passed its layout, timing,
+equivalence and DRC checks and failed the bench, gate-level and mutant checks, whose bench still instantiated the
+eight-slice top ("cse_top4 must stand once, as dut"). It decided nothing else and was not recorded.
 
 Figures
 -------

@@ -221,7 +221,7 @@ ECO layouts, size-swap keep-out:
 two forms failed, the third
 passed
 cse_top4-base, first sign-off     sign-off     not read   \-        not read  none       not read     \-        `derivative.rst`_
-(bench and gatesim failed,
+(bench, gatesim, mutants failed,
 bench not yet four-slice)
 cse_top4-base, keep-out           recovery     +71.4      0         +8.5      \-         0            3,369     `derivative.rst`_
 recovery: Vt and size swaps
