@@ -28,7 +28,9 @@ module cse_staging (
 );
 
   localparam int ROWS = 64;
-  localparam int DESCRIPTORS = 8;
+  // A waiting frame holds at least one row until the drain starts it, so one descriptor a row never runs out
+  // before the rows do
+  localparam int DESCRIPTORS = ROWS;
 
   logic         number_clk;
   logic         data_clk;
@@ -37,10 +39,10 @@ module cse_staging (
   logic [15:0]  descriptor_snapshot [DESCRIPTORS];
   logic [4:0]   descriptor_records [DESCRIPTORS];
   logic [4:0]   descriptor_beats [DESCRIPTORS];
-  logic [2:0]   descriptor_write;
-  logic [2:0]   descriptor_read;
-  logic [3:0]   descriptor_count;
-  logic [3:0]   descriptor_count_next;
+  logic [5:0]   descriptor_write;
+  logic [5:0]   descriptor_read;
+  logic [6:0]   descriptor_count;
+  logic [6:0]   descriptor_count_next;
 
   logic [6:0]   room_rows;
   logic [6:0]   room_rows_next;
@@ -84,12 +86,21 @@ module cse_staging (
       snapshot_number <= snapshot_number + 16'd1;
   end
 
-  // Store a descriptor for each closed frame
-  always_ff @(posedge zone_clk) begin
-    if (frame_close) begin
-      descriptor_snapshot[descriptor_write] <= snapshot_number;
-      descriptor_records[descriptor_write] <= frame_records;
-      descriptor_beats[descriptor_write] <= frame_beats;
+  // Store a descriptor for each closed frame, each entry behind its own clock gate
+  for (genvar entry = 0; entry < DESCRIPTORS; entry++) begin : g_descriptor
+    logic entry_clk;
+
+    cse_clock_gate u_entry_gate (
+      .clk         (zone_clk),
+      .enable      (frame_close && descriptor_write == 6'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      descriptor_snapshot[entry] <= snapshot_number;
+      descriptor_records[entry] <= frame_records;
+      descriptor_beats[entry] <= frame_beats;
     end
   end
 
@@ -97,8 +108,10 @@ module cse_staging (
   assign head_rows = 4'((head_beats + 5'd1) >> 1);
 
   // Drain one frame at a time: the descriptor beat, then each row's upper and lower half
+  // The descriptor leaves the store when its beat is loaded; the frame's beat and row counts go on in beats_left and
+  // rows_left.
   assign out_free = !drain_valid || drain_ready;
-  assign start = !sending && descriptor_count != 4'd0 && out_free;
+  assign start = !sending && descriptor_count != 7'd0 && out_free;
   assign move = sending && row_ready && out_free;
   assign row_consumed = move && (lower_next || beats_left == 5'd1);
   assign frame_end = move && beats_left == 5'd1;
@@ -213,12 +226,13 @@ module cse_staging (
     .read_data  (ram_read_data)
   );
 
-  // Reserve a row for every committed record and two descriptors for the open and the next frame.
-  // A record of at most 18 bytes opens at most one new row, and the row padding of a frame close
-  // is covered because the open row counts as used. A row read by the drain is returned one cycle
-  // late, which keeps the drain handshake out of the room logic.
+  // Reserve a row for every committed record. A record of at most 18 bytes opens at most one new
+  // row, and the row padding of a frame close is covered because the open row counts as used. A
+  // row read by the drain is returned one cycle late, which keeps the drain handshake out of the
+  // room logic. Every frame that waits for the drain holds at least one row, so the descriptors,
+  // one a row, never bind before the rows.
   assign room_rows_next = room_rows - 7'(scan_commit) + 7'(record_done && !row_opened) + 7'(row_freed);
-  assign descriptor_count_next = descriptor_count + 4'(frame_close) - 4'(frame_end);
+  assign descriptor_count_next = descriptor_count + 7'(frame_close) - 7'(start);
 
   always_ff @(posedge zone_clk) begin
     if (rst) begin
@@ -233,14 +247,14 @@ module cse_staging (
       row_freed <= read_issue;
       descriptor_count <= descriptor_count_next;
       if (frame_close)
-        descriptor_write <= descriptor_write + 3'd1;
-      if (frame_end)
-        descriptor_read <= descriptor_read + 3'd1;
-      stage_room <= (room_rows_next != 7'd0) && (descriptor_count_next + 4'd2 <= 4'(DESCRIPTORS));
+        descriptor_write <= descriptor_write + 6'd1;
+      if (start)
+        descriptor_read <= descriptor_read + 6'd1;
+      stage_room <= room_rows_next != 7'd0;
     end
   end
 
-  assign busy = sending | drain_valid | row_freed | (room_rows != 7'(ROWS)) | (descriptor_count != 4'd0);
+  assign busy = sending | drain_valid | row_freed | (room_rows != 7'(ROWS)) | (descriptor_count != 7'd0);
 
 `ifndef SYNTHESIS
   // Check only after the first reset
@@ -260,7 +274,7 @@ module cse_staging (
         else $error("scan_commit with no staging row left");
       assert (room_rows <= 7'(ROWS))
         else $error("staging room counter overflow: %0d", room_rows);
-      assert (!(frame_close && descriptor_count == 4'(DESCRIPTORS)))
+      assert (!(frame_close && descriptor_count == 7'(DESCRIPTORS)))
         else $error("descriptor store overflow");
     end
   end

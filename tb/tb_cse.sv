@@ -1811,9 +1811,37 @@ module tb_cse;
     finish_run();
   endtask
 
+  // Take a snapshot that staging has room for, held to the snapshot bound
+  // A scan still running after the watch has stopped with room to spare. The stream is then opened so that the scan
+  // can finish and the run can go on to its end checks.
+  task automatic snapshot_with_room(int watch_cycles, output bit stopped);
+    start_snapshot();
+    wait_done(watch_cycles);
+    stopped = done_expected;
+    if (stopped) begin
+      note($sformatf("scan stopped with staging room to spare, stream opened after %0d cycles", watch_cycles));
+      exp_ready_mode = READY_HIGH;
+      wait_done(60000);
+    end else if (snapshot_cycles > SNAPSHOT_CYCLE_LIMIT) begin
+      fail($sformatf("snapshot took %0d cycles with staging room to spare, over %0d", snapshot_cycles,
+                     SNAPSHOT_CYCLE_LIMIT));
+    end
+  endtask
+
+  // Give counters first to 255 of every slice one large update, so that each variable record takes six bytes
+  // A variable frame of zero deltas is short enough to leave staging whole into the merge buffers while the stream is
+  // stopped, so such frames would not stay staged.
+  task automatic load_counters(int first);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = first; i < COUNTERS; i++)
+        sources[s].add(8'(i), 24'hFF_FFFF, 8'hFF);
+    wait_sources();
+  endtask
+
   task automatic test_backpressure();
     longint low_before [SLICES];
     int south;
+    bit stopped;
     south = SLICES / 2;
     set_all_random();
     power_up();
@@ -1888,6 +1916,72 @@ module tb_cse;
     wait_core(1700);
     exp_ready_mode = READY_HIGH;
     wait_done(60000);
+    wait_export(60000.0);
+
+    // Stage a one-record frame a slice at each of twelve snapshots, stream stopped
+    // Only counter 0 of each slice passes, and each frame takes one staging row, so no scan has cause to wait.
+    note("twelve snapshots of one record a slice, stream stopped");
+    for (int c = 0; c < THRESHOLD_CLASSES; c++)
+      for (int kind = 0; kind < 2; kind++)
+        if (c == 1)
+          write_threshold(0, 1'b1, c, 1'(kind), 64'd0);
+        else
+          write_threshold(0, 1'b1, c, 1'(kind), '1);
+    write_class(0, 1'b1, 0, 1);
+    wait_commands();
+    cfg_out_ready_mode = READY_HIGH;
+    exp_ready_mode = READY_LOW;
+    for (int i = 0; i < 12; i++) begin
+      snapshot_with_room(5000, stopped);
+      if (stopped)
+        break;
+    end
+    note($sformatf("%0d frames staged", frames_pending()));
+    repeat (2 * STOP_EDGES)
+      @(posedge clk_export);
+    exp_ready_mode = READY_HIGH;
+    wait_export(60000.0);
+
+    // Stage counters 156 to 255 of each slice, stream stopped
+    note("six full frames and one of four records a slice, stream stopped");
+    write_class(0, 1'b1, 0, 0);
+    for (int i = 156; i < COUNTERS; i++)
+      write_class(0, 1'b1, i, 1);
+    wait_commands();
+    load_counters(156);
+    exp_ready_mode = READY_LOW;
+    snapshot_with_room(5000, stopped);
+
+    // Add counters 252 to 255 with a beat now and then
+    // The watch is long enough for a scan that waits on the slow stream to finish and be judged on its cycles.
+    note("four more records a slice, a beat now and then");
+    for (int i = 156; i < 252; i++)
+      write_class(0, 1'b1, i, 0);
+    wait_commands();
+    exp_ready_mode = READY_RANDOM;
+    exp_ready_percent = 5;
+    snapshot_with_room(20000, stopped);
+    exp_ready_mode = READY_HIGH;
+    wait_export(60000.0);
+
+    // Stage counters 159 to 255 of each slice, stream stopped
+    note("six full frames and a one-record frame a slice, stream stopped");
+    for (int i = 159; i < 252; i++)
+      write_class(0, 1'b1, i, 1);
+    wait_commands();
+    load_counters(159);
+    exp_ready_mode = READY_LOW;
+    snapshot_with_room(5000, stopped);
+
+    // Scan again with no counter passing
+    note("snapshot with nothing to stage behind those frames");
+    write_threshold(0, 1'b1, 1, 1'b0, '1);
+    write_threshold(0, 1'b1, 1, 1'b1, '1);
+    wait_commands();
+    snapshot_with_room(5000, stopped);
+    repeat (2 * STOP_EDGES)
+      @(posedge clk_export);
+    exp_ready_mode = READY_HIGH;
     wait_export(60000.0);
     finish_run();
   endtask
