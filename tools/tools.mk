@@ -41,31 +41,24 @@ DONT_USE ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
 
 # RTL by level
 # Named files come first, and every other module is found in the search folders by its file name, the first folder
-# first. In the 1.125 GHz grade the base-layer top keeps the configuration path of release 1.0, and the ECO'd top
-# (eco1) takes the fixed RTL. The 1.2 GHz grade's top is built from the fixed RTL and has no ECO. The eight-slice
-# tops of both grades read release 1.1's copies of the units that the four-slice top takes with a slice count, and
-# the four-slice top (cse_top4) reads those units from rtl/.
+# first. The eight-slice tops of both grades read release 1.1's copies of the units that the four-slice top takes
+# with a slice count, and the four-slice top (cse_top4) reads those units from rtl/.
 GRADE ?= 1125
 GRADE_TAG ?= $(if $(filter 1125,$(GRADE)),,_$(GRADE))
 RTL_DIR ?= $(ROOT)/rtl
-BASE_LAYER_RTL_DIR ?= $(RTL_DIR)/release-1.0
 RELEASED_RTL_DIR ?= $(RTL_DIR)/release-1.1
 RTL_SEARCH ?= $(RTL_DIR)
-ECO_TOP_RTL_SEARCH ?= $(RELEASED_RTL_DIR) $(RTL_DIR)
-TOP_RTL_SEARCH ?= $(if $(GRADE_TAG),,$(BASE_LAYER_RTL_DIR)) $(ECO_TOP_RTL_SEARCH)
+TOP_RTL_SEARCH ?= $(RELEASED_RTL_DIR) $(RTL_DIR)
 SLICE_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_slice.sv $(RTL_DIR)/cse_packer_$(REVISION).sv
-TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(if $(GRADE_TAG),$(RTL_DIR),$(BASE_LAYER_RTL_DIR))/cse_top.sv
-ECO_TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top.sv
+TOP_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top.sv
 TOP4_SOURCES ?= $(RTL_DIR)/cse_config_pkg.sv $(RTL_DIR)/cse_top4.sv
 RTL_FILES = $(wildcard $(addsuffix /*.sv,$(RTL_SEARCH)))
 TOP_RTL_FILES = $(wildcard $(addsuffix /*.sv,$(TOP_RTL_SEARCH)))
-ECO_TOP_RTL_FILES = $(wildcard $(addsuffix /*.sv,$(ECO_TOP_RTL_SEARCH)))
 CONSTRAINTS_DIR ?= $(ROOT)/constraints
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 SLICE_DIR = $(BUILD)/cse_slice$(GRADE_TAG)-$(REVISION)
 TOP_DIR = $(BUILD)/cse_top$(GRADE_TAG)-$(REVISION)
-ECO_TOP_DIR = $(BUILD)/cse_top-$(REVISION)-eco1
 TOP4_DIR = $(BUILD)/cse_top4-$(REVISION)
 
 # Liberty of the placed slice, once there is one
@@ -86,11 +79,10 @@ define synth_steps
 	@grep -h "Warning\|FLOW-040\|PROOF-001\|^synth: " $(2)/synth.log
 endef
 
-.PHONY: synth-slice synth-top synth-top-eco1 synth-top4
+.PHONY: synth-slice synth-top synth-top4
 
 synth-slice: $(SLICE_DIR)/synth/synth.v
 synth-top: $(TOP_DIR)/synth/synth.v
-synth-top-eco1: $(ECO_TOP_DIR)/synth/synth.v
 synth-top4: $(TOP4_DIR)/synth/synth.v
 
 # Write a content stamp of a synthesis run's inputs
@@ -111,10 +103,6 @@ $(TOP_DIR)/stamps/synth.sum: $(TOP_SOURCES) $(TOP_RTL_FILES) $(CONSTRAINTS_DIR)/
     $(SLICE_LIB) TOOLS_FORCE
 	$(synth_stamp)
 
-$(ECO_TOP_DIR)/stamps/synth.sum: $(ECO_TOP_SOURCES) $(ECO_TOP_RTL_FILES) $(CONSTRAINTS_DIR)/cse_top.func.sdc $(SYNTH_SCRIPT) \
-    $(SLICE_LIB) TOOLS_FORCE
-	$(synth_stamp)
-
 $(TOP4_DIR)/stamps/synth.sum: $(TOP4_SOURCES) $(RTL_FILES) $(CONSTRAINTS_DIR)/cse_top4.func.sdc $(SYNTH_SCRIPT) \
     $(SLICE_LIB) TOOLS_FORCE
 	$(synth_stamp)
@@ -124,9 +112,6 @@ $(SLICE_DIR)/synth/synth.v: $(SLICE_DIR)/stamps/synth.sum
 
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/stamps/synth.sum
 	$(call synth_steps,cse_top,$(@D),$(TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top$(GRADE_TAG).func.sdc,$(SLICE_LIB),$(TOP_RTL_SEARCH))
-
-$(ECO_TOP_DIR)/synth/synth.v: $(ECO_TOP_DIR)/stamps/synth.sum
-	$(call synth_steps,cse_top,$(@D),$(ECO_TOP_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top.func.sdc,$(SLICE_LIB),$(ECO_TOP_RTL_SEARCH))
 
 $(TOP4_DIR)/synth/synth.v: $(TOP4_DIR)/stamps/synth.sum
 	$(call synth_steps,cse_top4,$(@D),$(TOP4_SOURCES),cse_slice,$(CONSTRAINTS_DIR)/cse_top4.func.sdc,$(SLICE_LIB),$(RTL_SEARCH))
@@ -155,20 +140,13 @@ define equiv_steps
 	  echo "equiv: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
-.PHONY: equiv-slice equiv-top equiv-top-eco1 equiv-top4
+.PHONY: equiv-slice equiv-top equiv-top4
 
 equiv-slice: $(SLICE_NETLIST)
 	$(call equiv_steps,cse_slice,$(SLICE_NETLIST),$(SLICE_DIR)/equiv,$(SLICE_SOURCES),,$(MACRO_LIBS),clk,$(SLICE_DIR)/synth/stages,$(RTL_SEARCH))
 
-# The base-layer top against the release 1.0 configuration path
 equiv-top: $(TOP_NETLIST)
 	$(call equiv_steps,cse_top,$(TOP_NETLIST),$(TOP_DIR)/equiv,$(TOP_SOURCES),cse_slice,$(SLICE_LIB),clk clk_export,$(TOP_DIR)/synth/stages,$(TOP_RTL_SEARCH))
-
-# The ECO'd top against the fixed RTL
-ECO_TOP_NETLIST ?= $(ECO_TOP_DIR)/final.v
-
-equiv-top-eco1: $(ECO_TOP_NETLIST)
-	$(call equiv_steps,cse_top,$(ECO_TOP_NETLIST),$(ECO_TOP_DIR)/equiv,$(ECO_TOP_SOURCES),cse_slice,$(SLICE_LIB),clk clk_export,$(ECO_TOP_DIR)/synth/stages,$(ECO_TOP_RTL_SEARCH))
 
 # The four-slice top against its RTL
 TOP4_NETLIST ?= $(TOP4_DIR)/final.v
