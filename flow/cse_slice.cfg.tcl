@@ -10,7 +10,7 @@ set design_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set floorplan_die {0 0 156.816 88}
 # The y margin leaves 313 rows (84.51 um), room for the 84.0 um banks on the 48 nm pin grid
 set floorplan_core_margin {1.08 1.62}
-# Make channels between macros 26 sites wide, which leaves tapped rows for the 5 um keep-out
+# Make channels between macros 260 sites wide, which leaves tapped rows for the 5 um keep-out
 set floorplan_macro_channel 14.04
 set floorplan_keepout 5.0
 set floorplan_keepout_density 50

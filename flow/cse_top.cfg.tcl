@@ -31,7 +31,7 @@ set taps_row_min_width 14.0
 
 # Power grid
 set grid_rail_width 0.018
-# Set the M5 straps 0.43 um or more from the slices' update pins. In the strips a strap that meets a pin column
+# Set the M5 straps 0.3 um or more from the slices' update pins. In the strips a strap that meets a pin column
 # leaves the pin no way in.
 set grid_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.836}
 set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 0.513}
