@@ -9,7 +9,6 @@ CORE_PERIOD_NS_1200 = 0.83333
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/metal_eco.mk
 
 # Reach the netlists that synthesis writes under the names the flow uses
 $(call run_dir,cse_slice)/synth/synth.v: $(SLICE_DIR)/synth/synth.v
@@ -59,21 +58,17 @@ early: slice-place
 check-floorplan: slice-check check-floorplan-bad
 
 # Sign off both grades, both revisions and every level from a clean checkout
-# Each revision signs off its slice first, since the top's check of its levels needs the slice's passing run. In the
-# 1.125 GHz grade the base-layer top follows (the release 1.0 configuration path with the spare field), then its
-# metal-only ECO, which is signed off as cse_top-REV-eco1, then the four-slice top cse_top4-REV on the same slices.
-# The 1.2 GHz grade's top is built from the fixed RTL and signed off as cse_top_1200-REV. The project's own checks
-# run on the final databases beside the top sign-offs. Last, the revisions' outlines and pins are compared within each
-# grade, for the four-slice top and between the grades, and each grade's views are compared with its release's sums.
+# Each revision signs off its slice first, since the top's check of its levels needs the slice's passing run. The
+# eight-slice top follows, cse_top-REV or cse_top_1200-REV, and in the 1.125 GHz grade the four-slice top cse_top4-REV
+# on the same slices. The project's own checks run on the final databases beside the top sign-offs. Last, the
+# revisions' outlines and pins are compared within each grade, for the four-slice top and between the grades.
 # With make -j2 two revisions run side by side, each in order, so no more than two top sign-offs run at once, and
 # each sign-off run takes SIGNOFF_CORES. The 1.2 GHz grade goes first.
 SIGNOFF_RECORD ?=
 SIGNOFF_CORES ?= 7
 SIGNOFF_GRADES ?= 1200 1125
-ECO_TOP = cse_top-$(REVISION)-eco1
 
-# SIGNOFF_RELEASE=--release judges the released configurations, the slices and the final tops, with the release
-# bars. The base-layer tops keep the known fault on the pending list, so they are judged with the normal bars.
+# SIGNOFF_RELEASE=--release judges every configuration with the release bars
 SIGNOFF_RELEASE ?=
 
 # A recording run takes the revisions one after the other. Both runs rewrite runs/signoff.csv when they end, and side
@@ -91,16 +86,14 @@ signoff: $(SIGNOFF_RUNS)
 	$(if $(filter 1125,$(SIGNOFF_GRADES)),$(MAKE) TOP_LEVEL=cse_top4 compare-pins || status=1;) \
 	$(MAKE) compare-pins-bad || status=1; \
 	$(if $(and $(filter 1125,$(SIGNOFF_GRADES)),$(filter 1200,$(SIGNOFF_GRADES))),$(MAKE) compare-pins-grades || status=1;) \
-	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) GRADE=$$grade check-release-sums check-release-sums-bad || status=1; done; \
 	exit $$status
 
 $(SIGNOFF_RUNS):
 	$(MAKE) -j1 signoff-revision GRADE=$(word 2,$(subst -, ,$@)) REVISION=$(word 3,$(subst -, ,$@))
 
 # A failed sign-off or check does not stop the steps after it, so that every figure is measured, and the target
-# fails at its end. The base-layer top's sign-off is open on the rows of signoff/pending, and exits 0 then. The
-# project's checks run beside the top sign-offs, with their output kept in CHECKS_LOG and shown at the end.
+# fails at its end. The project's checks run beside the top sign-offs, with their output kept in CHECKS_LOG and shown
+# at the end.
 CHECKS_LOG = build/checks$(GRADE_TAG)-$(REVISION).log
 CHECKS_LOG_TOP4 = build/checks4-$(REVISION).log
 SLICE_CONFIG = signoff/cse_slice$(GRADE_TAG).toml
@@ -111,18 +104,13 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	@failed=""; \
 	$(SIGNOFF) run $(SLICE_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	  $(SIGNOFF_RELEASE) || failed="$$failed cse_slice-$(REVISION)"; \
-	$(MAKE) synth-top top-gds synth-top-eco1 top-eco1 top-eco1-bad slice-extract top-extract || exit 1; \
-	{ status=0; \
-	  $(MAKE) -k checks check-spares check-spares-bad slice-utilization recover-bad CHECK_STAGE=final || status=1; \
-	  $(MAKE) -k checks check-spares-top flat-timing flat-timing-bad idle-power idle-power-bad hold-buffers \
-	    compare-pins-eco CHECK_STAGE=final CHECK_TOP=$(ECO_TOP) || status=1; \
-	  exit $$status; } > $(CHECKS_LOG) 2>&1 & checks=$$!; \
-	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || \
-	  failed="$$failed cse_top-$(REVISION)"; \
-	$(SIGNOFF) run signoff/cse_top-eco1.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
-	  $(SIGNOFF_RELEASE) || failed="$$failed $(ECO_TOP)"; \
+	$(MAKE) synth-top top-gds slice-extract top-extract || exit 1; \
+	{ $(MAKE) -k checks check-spares check-spares-bad slice-utilization recover-bad flat-timing flat-timing-bad \
+	    idle-power idle-power-bad hold-buffers CHECK_STAGE=final; } > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/cse_top.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF_RELEASE) || failed="$$failed cse_top-$(REVISION)"; \
 	wait $$checks || failed="$$failed checks-$(REVISION)"; \
-	$(MAKE) check-bounds check-bounds-bad CHECK_TOP=$(ECO_TOP) >> $(CHECKS_LOG) 2>&1 || failed="$$failed bounds-$(REVISION)"; \
+	$(MAKE) check-bounds check-bounds-bad >> $(CHECKS_LOG) 2>&1 || failed="$$failed bounds-$(REVISION)"; \
 	cat $(CHECKS_LOG); \
 	$(MAKE) synth-top4 top4-gds top4-extract top4-check check-floorplan-top4-bad || exit 1; \
 	{ $(MAKE) -k TOP_LEVEL=cse_top4 check-cells-top scan-shift-top reset-x-chip reset-x-rtl check-spares-top \
@@ -134,7 +122,7 @@ signoff-revision: synth-slice slice-gds slice-abstract
 	$(MAKE) TOP_LEVEL=cse_top4 check-bounds check-bounds-bad >> $(CHECKS_LOG_TOP4) 2>&1 || failed="$$failed bounds4-$(REVISION)"; \
 	cat $(CHECKS_LOG_TOP4); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(REVISION) passed at both levels, on the ECO'd top and on the four-slice top with the project's checks"
+	echo "signoff: $(REVISION) passed at both levels and on the four-slice top with the project's checks"
 else
 signoff-revision: synth-slice slice-gds slice-abstract
 	@failed=""; \
@@ -155,13 +143,13 @@ signoff-revision: synth-slice slice-gds slice-abstract
 endif
 
 # Continuous integration
-# Bench, mutants and coverage on both levels and on the four-slice top, the eight-slice top's on its fixed RTL, the
-# bench in the four-state simulator with the RTL's assertions, then the slice's synthesis and placement, its
+# Bench, mutants and coverage on both levels and on the four-slice top, the bench in the four-state simulator with
+# the RTL's assertions, then the slice's synthesis and placement, its
 # equivalence with the RTL, the early sign-off of both levels, and the checks of floorplan, flow, cells, scan shift,
 # reset and the spare field on good and bad inputs.
 ci:
 	$(SIGNOFF) run signoff/cse_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_slice-base.ci
-	$(SIGNOFF) run signoff/cse_top-eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top-base-eco1.ci
+	$(SIGNOFF) run signoff/cse_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top-base.ci
 	$(SIGNOFF) run signoff/cse_top4.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cse_top4-base.ci
 	$(MAKE) sim sim-bad
 	$(MAKE) synth-top
@@ -172,8 +160,7 @@ ci:
 	$(MAKE) check-spares-slice check-spares-bad
 
 # Run every bench run in the four-state simulator, with the RTL's assertions on
-# The RTL checks take the fixed RTL of the ECO'd top, and SIM_DESIGN=cse_top-base runs the base-layer top's.
-SIM_DESIGN ?= $(if $(filter cse_top4,$(TOP_LEVEL)),cse_top4-$(REVISION),$(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1))
+SIM_DESIGN ?= $(if $(filter cse_top4,$(TOP_LEVEL)),cse_top4-$(REVISION),cse_top$(GRADE_TAG)-$(REVISION))
 SIM_DIR = build/sim-$(SIM_DESIGN)
 SIM_RUNS = python3 scripts/bench_list.py designs/$(SIM_DESIGN).json runs
 
@@ -200,8 +187,7 @@ sim-bad: $(SIM_DIR)/files.f
 # Each check runs on the placed databases and netlists unless CHECK_STAGE names a later stage. They are read as
 # they stand, so run make place first.
 CHECK_STAGE ?= place
-# The checks read the base-layer top, or the ECO'd top with CHECK_TOP=cse_top-$(REVISION)-eco1. TOP_LEVEL=cse_top4
-# runs them on the four-slice top.
+# The checks read the eight-slice top, and TOP_LEVEL=cse_top4 runs them on the four-slice top.
 TOP_LEVEL ?= cse_top
 CHECK_TOP ?= $(TOP_LEVEL)$(GRADE_TAG)-$(REVISION)
 # The benches build the four-slice top under CSE_SLICES=4. The design list, which the RTL checks read, gives it too.
@@ -445,9 +431,6 @@ include scripts/utilization.mk
 
 # Spare field
 include scripts/spares.mk
-
-# Views of the released grade
-include scripts/release_sums.mk
 
 # Hand-off views
 include scripts/handoff.mk

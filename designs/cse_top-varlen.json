@@ -22,14 +22,14 @@
     "rtl/cse_slice.sv",
     "rtl/cse_reset_sync.sv",
     "rtl/release-1.1/cse_cfg_rx.sv",
-    "rtl/release-1.0/cse_cfg_tx.sv",
+    "rtl/release-1.1/cse_cfg_tx.sv",
     "rtl/release-1.1/cse_snap_bcast.sv",
     "rtl/cse_merge_node.sv",
     "rtl/cse_crc32.sv",
     "rtl/cse_framer.sv",
     "rtl/cse_export_fifo.sv",
     "rtl/cse_export_port.sv",
-    "rtl/release-1.0/cse_top.sv"
+    "rtl/cse_top.sv"
   ],
   "inc": [],
   "clocks": [

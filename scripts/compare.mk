@@ -63,29 +63,6 @@ compare-pins-bad:
 	@echo "compare-pins-bad: comparing with $(COMPARE_BAD_DIR)/missing.def, which does not exist"
 	$(call compare_bad,missing,$(COMPARE_BAD_DIR)/missing.def,^FAIL read missing: .*missing.def is missing)
 
-# Compare the ECO'd top with its base layers and with release 1.0
-# Release 1.0 is built from its own commit in RELEASE_DIR, through the slice's layout and the top's power grid, which
-# fixes the top's outline, signal pins and supply pins. Its flow runs in RELEASE_DIR/src with the build folder as its parent, named
-# relative there and absolute for synthesis, as in a checkout. Each comparison must pass on both PASS lines.
-RELEASE_COMMIT ?= 5141db6
-RELEASE_DIR ?= $(RUN_ROOT)/release-1.0
-RELEASE_RUN = $(abspath $(RELEASE_DIR))
-ECO_TOP_DEF = $(RUN_ROOT)/cse_top-$(REVISION)-eco1/final.def
-
-.PHONY: compare-pins-eco release-floorplans
-
-$(RELEASE_DIR)/src/Makefile:
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@git archive $(RELEASE_COMMIT) | tar -x -C $(@D)
-	@echo "compare-pins-eco: release 1.0 (commit $(RELEASE_COMMIT)) unpacked in $(@D)"
-
-release-floorplans: $(RELEASE_DIR)/src/Makefile
-	@echo "compare-pins-eco: building release 1.0 of $(REVISION) to the top's power grid"
-	@$(MAKE) -C $(RELEASE_DIR)/src REVISION=$(REVISION) RUN_ROOT=.. BUILD=$(RELEASE_RUN) \
-	  synth-slice slice-abstract synth-top ../cse_top-$(REVISION)/grid.odb \
-	  > $(RELEASE_RUN)/build-$(REVISION).log 2>&1 || \
-	  { tail -n 20 $(RELEASE_RUN)/build-$(REVISION).log; echo "compare-pins-eco: the release 1.0 build failed"; exit 1; }
-
 # Arguments: label, first name, second name, first DEF, second DEF, level, target
 define compare_pair
 	echo "$(6): comparing the outline and pins of $(4) ($(2)) and $(5) ($(3))"; \
@@ -97,16 +74,9 @@ define compare_pair
 	  else echo "$(7): $(6) $(2) and $(3) have the same outline and pins"; fi
 endef
 
-compare-pins-eco: release-floorplans
-	@mkdir -p $(COMPARE_DIR)
-	@failed=0; \
-	$(call compare_pair,$(REVISION)-eco1-base-layers,eco1,base-layers,$(ECO_TOP_DEF),$(RUN_ROOT)/cse_top-$(REVISION)/final.def,cse_top,compare-pins-eco); \
-	$(call compare_pair,$(REVISION)-eco1-release-1.0,eco1,release-1.0,$(ECO_TOP_DEF),$(RELEASE_DIR)/cse_top-$(REVISION)/grid.def,cse_top,compare-pins-eco); \
-	[ $$failed -eq 0 ]
-
 # Compare the 1.2 GHz grade with the released 1.125 GHz one
 # Each level of each revision must keep the released outline and pins: the slice against cse_slice-REV and the top
-# against the ECO'd top cse_top-REV-eco1.
+# against cse_top-REV.
 .PHONY: compare-pins-grades
 compare-pins-grades:
 	@mkdir -p $(COMPARE_DIR)
@@ -115,6 +85,6 @@ compare-pins-grades:
 	  $(call compare_pair,grades-$$revision,1200,1125,$(RUN_ROOT)/cse_slice_1200-$$revision/final.def,\
 	    $(RUN_ROOT)/cse_slice-$$revision/final.def,cse_slice,compare-pins-grades); \
 	  $(call compare_pair,grades-$$revision,1200,1125,$(RUN_ROOT)/cse_top_1200-$$revision/final.def,\
-	    $(RUN_ROOT)/cse_top-$$revision-eco1/final.def,cse_top,compare-pins-grades); \
+	    $(RUN_ROOT)/cse_top-$$revision/final.def,cse_top,compare-pins-grades); \
 	done; \
 	[ $$failed -eq 0 ]

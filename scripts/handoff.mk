@@ -9,9 +9,7 @@ HANDOFF_ABSTRACT = $(call run_dir,cse_slice)/abstract
 HANDOFF_LEVELS := cse_slice $(TOP_LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-# The 1.125 GHz grade's released top is the ECO'd one, on the base layers of the spares' slices. The 1.2 GHz grade's
-# top and the four-slice top have no ECO.
-HANDOFF_TOP_cse_top = $(if $(GRADE_TAG),cse_top$(GRADE_TAG)-$(REVISION),cse_top-$(REVISION)-eco1)
+HANDOFF_TOP_cse_top = cse_top$(GRADE_TAG)-$(REVISION)
 HANDOFF_TOP_cse_top4 = cse_top4-$(REVISION)
 HANDOFF_TOP ?= $(HANDOFF_TOP_$(TOP_LEVEL))
 HANDOFF_SLICES_cse_top = 8

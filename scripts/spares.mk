@@ -1,6 +1,6 @@
 # Spare field checks
 
-# The top's field is always listed by the base-layer top, whose spares a metal-only ECO may then use.
+# The top's field list comes from the top's own run.
 SPARES_TOP_DIR = $(if $(TOP_RUN_DIR),$(TOP_RUN_DIR),$(call run_dir,$(TOP_LEVEL)))
 SPARES_BAD_DIR = $(call run_dir,cse_slice)/spares_bad
 

@@ -1,4 +1,4 @@
-# Skiddaw-CSE top, the settings of the base-layer, ECO'd and four-slice configurations
+# Skiddaw-CSE top, the settings of the eight-slice and four-slice configurations
 # Each configuration names its own modes, since the four-slice top has constraints of its own.
 
 [[macro]]

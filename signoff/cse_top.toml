@@ -1,4 +1,4 @@
-# Skiddaw-CSE top, base layers, both revisions
+# Skiddaw-CSE top, both revisions
 include = ["signoff/cse_top.limits.toml", "signoff/cse_top.common.toml"]
 name = "cse_top-$revision"
 design = "designs/cse_top-$revision.json"
