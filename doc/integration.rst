@@ -131,14 +131,16 @@ one cycle, and an update or command offered in that cycle is taken.
 =================== ===================================================== ==================================================
 Reset               Clears                                                Export stream
 =================== ===================================================== ==================================================
-``rst_n``           Counters, last-exported values, thresholds, class     ``exp_valid`` falls within 8 export cycles. The
-                    map, staging, snapshot and sequence numbers, busy     frame in flight is cut without a trailer, and the
-                    flag. A snapshot in progress ends without a done      next beat is a header with sequence number 0.
-                    status.
+``rst_n``           Counters, last-exported values, thresholds, class     ``exp_valid`` falls within 8 export cycles after
+                    map, staging, snapshot and sequence numbers, busy     the seventh rising edge of ``clk`` that follows
+                    flag. A snapshot in progress ends without a done      the fall of ``rst_n``. The frame in flight is cut
+                    status.                                               without a trailer, and the next beat is a header
+                                                                          with sequence number 0.
 ``rst_export_n``    Export port and export FIFO                           ``exp_valid`` stays low during the reset. The
                                                                           frame leaving is cut and the rest of it dropped,
-                                                                          and the other records follow in whole frames with
-                                                                          the sequence numbers going on.
+                                                                          the frames in the export FIFO are lost, and the
+                                                                          other records follow in whole frames with the
+                                                                          sequence numbers going on.
 =================== ===================================================== ==================================================
 
 Export stream

@@ -44,6 +44,9 @@ Port                      Dir    Clock       Meaning
 ``scan_out[35:0]``        out    \-          Scan chain outputs
 ========================= ====== =========== ==========================================================
 
+Either clock may run at any frequency up to its rating and at any phase to the other, and the export due time (see
+`Export flow control`_) holds while ``clk_export`` runs at no more than twice the frequency of ``clk``.
+
 ``exp_first`` is not in the first plan of the ports. It was added because counter data can take any value, so without it
 a collector that lost the end of a frame cannot find the next header (see `Resets`_).
 
@@ -82,11 +85,15 @@ later snapshot exports it.
 When the last counter of every slice has been handled and every record is in staging, the top sends the snapshot-done
 status on ``cfg_out``. From the acceptance of the command word to the cycle in which ``cfg_out_valid`` first shows the
 done status, at most 1,040 cycles pass while staging has room and ``cfg_out_ready`` is high. This count is the figure
-``snapshot_cycles``. The scan waits whenever a slice's staging could not take the records already in flight; the done
-status is then later by the time waited. A slice's staging holds at least 112 records (seven full frames) in either
-revision, so with the export stream stopped a slice takes at least 112 scan slots before its scan stops. Every slice
-takes exactly 256 scan slots for each snapshot before the done status is sent. Records leave staging for the export stream while the scan goes on and after
-it.
+``snapshot_cycles``.
+
+A slice's staging holds 64 rows of 256 bits. Each frame starts on a new row and takes ceil(b / 256) rows for b bits of
+records, and its header is kept apart from the rows. The scan takes a slot only while a row is free for every counter
+in flight, the new one included, and a row is free again once the drain has read it. When the scan waits for a row,
+the done status is later by the time waited. A full frame takes at most 9 rows in either revision, so a slice whose
+staging is empty when the snapshot starts takes at least 113 scan slots before its scan stops, even with the export
+stream stopped. Every slice takes exactly 256 scan slots for each snapshot before the done status is sent. Records
+leave staging for the export stream while the scan goes on and after it.
 
 Snapshots are numbered from 0 after each core reset, in the order of their acceptance. The top is *busy* from the
 acceptance of a SNAPSHOT until its done status has been accepted on ``cfg_out``. A SNAPSHOT that arrives while the top is
@@ -115,6 +122,8 @@ Bits        Field
 15:8        Counter index, for the class commands
 7:0         Reserved, 0
 =========== ==============================================================================================
+
+A command ignores the fields that it does not use.
 
 ======= ================= ============== ==============================================================
 Opcode  Command           Words in       Effect and response
@@ -146,7 +155,8 @@ Bits        Field
 =========== ==============================================================================================
 
 READ_STATUS returns in bits 15:0 the number of the last accepted snapshot, or 0xFFFF when none has been accepted
-since the core reset. Its word is built in the cycle it is first offered on ``cfg_out``, so it never shows busy after
+since the core reset. Snapshot numbers wrap modulo 2\ :sup:`16`, so READ_STATUS also returns 0xFFFF after snapshot
+0xFFFF. Its word is built in the cycle it is first offered on ``cfg_out``, so it never shows busy after
 the done status has been sent. The done status of a snapshot is a response word with opcode 0x5, status OK, and the snapshot's
 number. Error responses are always one word: a READ_THRESHOLD with an error returns no data words.
 
@@ -167,9 +177,12 @@ Ordering
 
 Commands are taken one at a time. ``cfg_in_ready`` is low for at least two cycles after each accepted word, so the
 channel takes at most one word every three cycles. After the last word of a command, ``cfg_in_ready`` stays low until
-the command's response, if it has one now, has been accepted on ``cfg_out``. A SNAPSHOT accepted without error has no immediate
+the command's response, if it has one now, has been accepted on ``cfg_out``. With ``cfg_out_ready`` high, the first
+word of a response is offered within 16 cycles of the edge that takes the command's last word. Outside a reset and the
+sweep, ``cfg_in_ready`` is high whenever no command is in progress. A SNAPSHOT accepted without error has no immediate
 response, so further commands are taken during its scan. The done status is an extra response. It never splits a
-multi-word response, and when it and a command response are ready in the same cycle, the done status is sent first.
+multi-word response, and when it and a command response would first be offered in the same cycle, the done status is
+sent first.
 
 Registers
 ---------
@@ -273,7 +286,8 @@ Resets
 
 Each reset input is synchronized to its own clock for both assertion and release, so a domain enters and leaves reset
 at a rising edge of its clock and its outputs never change between edges. The clocks must run during a reset. At power
-up both resets must be low together for at least 16 cycles of each clock.
+up both resets must be low together for at least 16 cycles of each clock. In operation a reset input must stay low for
+at least two cycles of its own clock.
 
 When a reset input falls, its domain's ``ready`` and ``valid`` outputs fall no later than the sixth rising edge of the
 domain's clock after the fall, so no transfer completes on that domain's ports at the seventh edge or later, and the
@@ -288,20 +302,23 @@ their reset values), every slice's staging buffer, the snapshot number, the sequ
 snapshot in progress ends with no done status, and a response not yet sent is lost.
 
 After the release, each slice writes zeros into its live counters and its last-exported values (256 cycles). All
-``updK_ready`` and ``cfg_in_ready`` stay low until every slice has finished, and rise together in one cycle. An update
-or command offered in that cycle is taken, and a SNAPSHOT taken then is served in full.
+``updK_ready`` and ``cfg_in_ready`` stay low until every slice has finished, and rise together in one cycle, so the
+first update or command is taken at the 264th rising edge of ``clk`` after ``rst_n`` rises, or the 265th when the
+release comes too close to the first edge. A SNAPSHOT taken then is served in full.
 
 The export domain keeps running. The export FIFO is emptied, so the frame in flight on the export stream is cut:
-``exp_valid`` falls within 8 export cycles of the core domain entering reset, no trailer follows, and the next beat is
-a header with ``exp_first`` high and sequence number 0.
+``exp_valid`` falls within 8 export cycles after the seventh rising edge of ``clk`` that follows the fall of ``rst_n``,
+no trailer follows, and the next beat is a header with ``exp_first`` high and sequence number 0.
 
 Export reset alone
 ~~~~~~~~~~~~~~~~~~
 
 ``rst_export_n`` clears the export port and empties the export FIFO. ``exp_valid`` stays low during the reset. The frame
 that was leaving the top is cut, and the top drops the rest of that frame as it arrives from its slice, so none of the
-frame's records are sent again. Every other record in the slices' staging survives and is exported after the reset in
-whole frames, the first beat being a header with ``exp_first`` high. The sequence numbers go on from before the reset.
+frame's records are sent again. The frames in the export FIFO, which holds 16 beats, are lost with the frame being cut,
+and each lost frame leaves its gap in the sequence numbers. Every other record in the slices' staging survives and is
+exported after the reset in whole frames, the first beat being a header with ``exp_first`` high. The sequence numbers
+go on from before the reset.
 
 The core domain keeps running: updates, configuration and scans go on. While the export stream is stopped, scans may
 wait for staging space.
