@@ -137,7 +137,8 @@ Late-change review
 
 The plan for the spare-cell field and the metal-only ECO of release 1.1 was read once against the design of release
 1.0 and the sign-off's frozen check. Its first version made a new status bit the ECO's change. Finding L6 is a fault
-of release 1.0, and its fix became the ECO's change instead.
+of release 1.0, and its fix became the ECO's change instead. The ECO and its checks (the ``frozen`` check of
+``cse_top-REV-eco1``) run at commit 8fbbf52, since every top is now built from the fixed RTL.
 
 ===== ======== ================================================ ============================================ ================================================
 Id    Severity Failing case                                     Fix                                          Covered by
@@ -176,7 +177,8 @@ Speed-grade review
 ------------------
 
 The plan for the 1.2 GHz grade was read once against the design, its constraints and the grade's limits. Each
-finding holds a concrete failing case.
+finding holds a concrete failing case. ``make check-release-sums`` (G1) runs at commit 8fbbf52, since both grades now
+place the slice with the larger descriptor store.
 
 ===== ======== ================================================ ============================================ ================================================
 Id    Severity Failing case                                     Fix                                          Covered by

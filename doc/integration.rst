@@ -16,14 +16,11 @@ missing or older than the file it was made from. ``manifest.txt`` names the comm
 ``-dirty`` when the checkout had changes) and gives the sha256 of every file, so you can check a delivery with
 ``grep -v '^#' manifest.txt | sha256sum --check``.
 
-The top's views come from the ECO'd top (``build/cse_top-REV-eco1``), the released top of release 1.1, on the base
-layers of the spares' slices. ``HANDOFF_TOP=cse_top-base`` delivers the base-layer top instead, which keeps the
-READ_STATUS fault of release 1.0. Both carry the same outline, pins and base layers.
+The top's views come from ``build/cse_top-REV``, built from the fixed RTL on the slices of the same build.
 
 ``make GRADE=1200 handoff`` delivers the 1.2 GHz grade into ``build/handoff_1200-REV/``, and ``make TOP_LEVEL=cse_top4
 handoff`` the four-slice engine of the 25.6 Tb/s switch into ``build/handoff4-REV/``. The four-slice hand-off holds
-the same kinds of file with ``cse_top4`` in place of ``cse_top``: its top places the released 1.125 GHz slice four
-times, in two rows of two, in an outline of 339.136 x 216 um, and its west-edge pins lie at the eight-slice block's
+the same kinds of file with ``cse_top4`` in place of ``cse_top``: its top places the 1.125 GHz slice four times, in two rows of two, in an outline of 339.136 x 216 um, and its west-edge pins lie at the eight-slice block's
 positions (*Skiddaw-CSE interface*, section "Four-slice engine", and *Skiddaw-CSE implementation plan*, section
 "Four-slice derivative"). Every manifest names the product, the speed grade and the commit.
 
@@ -252,5 +249,5 @@ chosen revision's hand-off with ``make handoff REVISION=base`` or ``REVISION=var
 Open items
 ----------
 
-What is not finished, including the state of the ``varlen`` layout, is listed in the Status section of the README
-(README.rst), which follows ``signoff/pending``. Check it before you take a revision into the chip.
+What is not finished is listed in the Status section of the README (README.rst). Check it before you take a revision
+into the chip.
