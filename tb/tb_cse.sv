@@ -1535,7 +1535,7 @@ module tb_cse;
   // Counters 208 + 2c and 209 + 2c of every slice take class c. The first ends one byte under the threshold, with every
   // lower bit set and bit 27 clear, and the second reaches it; every other counter of the class stays far under it. A
   // comparator that sees a delta bit at or above bit 27 set where it is clear exports a record that the model does
-  // not expect. The eight-slice runs keep their signed-off traffic, so only a smaller top runs this.
+  // not expect.
   task automatic high_byte_thresholds();
     u64 threshold;
     int under;
@@ -1650,8 +1650,7 @@ module tb_cse;
     send(command_word(OP_READ_THRESHOLD, 3, 1'b0, 5, 1'b0));
     wait_commands();
     wait_done();
-    if (SLICES < 8)
-      high_byte_thresholds();
+    high_byte_thresholds();
     finish_run();
   endtask
 
@@ -1838,6 +1837,33 @@ module tb_cse;
     wait_sources();
   endtask
 
+  // Load every counter of every slice for records that overflow staging
+  // Two updates of 0xFFFFFF bytes and 0xFF packets make a variable record of 8 bytes. The first counter of each
+  // sixteen takes 257, for a 9-byte record with a five-byte byte delta, so each frame holds 129 bytes and takes five
+  // staging rows, 80 for a slice that passes every counter. Base records take 18 bytes whatever the deltas.
+  task automatic load_long_records();
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < COUNTERS; i++)
+        repeat ((i % FRAME_RECORDS == 0) ? 257 : 2)
+          sources[s].add(8'(i), 24'hFF_FFFF, 8'hFF);
+    wait_sources();
+  endtask
+
+  // Check that only the loaded slice is still scanning, waiting on staging
+  function automatic void check_waiting_scan(int loaded);
+    longint slots;
+    for (int s = 0; s < SLICES; s++) begin
+      slots = ready_low_cycles[s] - slots_at_accept[s];
+      if (s == loaded && slots >= COUNTERS)
+        fail($sformatf("slice %0d finished its scan with the stream stopped, so its records fit in staging", s));
+      else if (s != loaded && slots != COUNTERS)
+        fail($sformatf("slice %0d took %0d scan slots while slice %0d waited, expected %0d", s, slots, loaded,
+                       COUNTERS));
+    end
+    note($sformatf("slice %0d waits after %0d scan slots, every other slice has finished", loaded,
+                   ready_low_cycles[loaded] - slots_at_accept[loaded]));
+  endfunction
+
   task automatic test_backpressure();
     longint low_before [SLICES];
     int south;
@@ -1983,6 +2009,34 @@ module tb_cse;
       @(posedge clk_export);
     exp_ready_mode = READY_HIGH;
     wait_export(60000.0);
+
+    // Overflow the staging of one slice at a time, stream stopped
+    // Every slice is loaded at once, and no class passes on a slice until its turn. The loaded slice must still be
+    // scanning when every other slice has finished, so the done status must wait for it in either format. The stream
+    // is stopped again as each done status arrives, to leave the last slice's frames in the merge path. An empty path
+    // takes enough beats of variable frames for a slice of the far column to finish its scan.
+    note("one slice at a time overflows its staging, stream stopped");
+    for (int c = 0; c < THRESHOLD_CLASSES; c++)
+      for (int kind = 0; kind < 2; kind++)
+        write_threshold(0, 1'b1, c, 1'(kind), '1);
+    wait_commands();
+    load_long_records();
+    exp_ready_mode = READY_LOW;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < THRESHOLD_CLASSES; c++)
+        write_threshold(s, 1'b0, c, 1'b0, 64'd0);
+      wait_commands();
+      start_snapshot();
+      wait_core(1200);
+      check_waiting_scan(s);
+      exp_ready_mode = READY_HIGH;
+      wait_done(60000);
+      exp_ready_mode = READY_LOW;
+      for (int c = 0; c < THRESHOLD_CLASSES; c++)
+        write_threshold(s, 1'b0, c, 1'b0, '1);
+    end
+    exp_ready_mode = READY_HIGH;
+    wait_export(60000.0);
     finish_run();
   endtask
 
@@ -2043,8 +2097,7 @@ module tb_cse;
   // Four more passing counters between the two, for variable records
   // Variable records of the two counters share one row. These four take 6, 6, 6 and 7 bytes, so counter 255 starts
   // at byte 29 of the row and the frame closes on a record that spills into a second row in either format. Only the
-  // first frame after a reset finds the drain as the reset left it. The eight-slice runs keep their signed-off
-  // traffic, so only a smaller top adds them.
+  // first frame after a reset finds the drain as the reset left it.
   task automatic add_row_spill_records();
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < 4; i++)
@@ -2052,10 +2105,6 @@ module tb_cse;
       sources[s].add(8'd103, 24'd0, 8'd255);
     end
   endtask
-
-  function automatic string first_records();
-    return (SLICES < 8) ? "six records a slice" : "two records a slice";
-  endfunction
 
   task automatic read_all_thresholds();
     for (int s = 0; s < SLICES; s++)
@@ -2130,10 +2179,9 @@ module tb_cse;
   task automatic test_registers();
     int picked;
     add_two_records();
-    if (SLICES < 8)
-      add_row_spill_records();
+    add_row_spill_records();
     power_up();
-    note({"first snapshot after power-up, ", first_records()});
+    note("first snapshot after power-up, six records a slice");
     take_snapshot();
     wait_export();
 
@@ -2160,20 +2208,18 @@ module tb_cse;
       send(command_word(OP_READ_CLASS, picked, 1'b0, 0, 1'b0, i));
     wait_commands(100000);
 
-    // A smaller top reads back every slice
+    // Read back the other slices
     // Variable records carry no class, and every counter passes in the snapshot below, so a class that lands in a
     // wrong entry shows only on a read. A write that also lands in another group of eight leaves that group holding
     // the classes of counters 248 to 255.
-    if (SLICES < 8) begin
-      note("class maps of the other slices read back");
-      for (int s = 0; s < SLICES; s++) begin
-        if (s == picked)
-          continue;
-        for (int i = 0; i < COUNTERS; i++)
-          send(command_word(OP_READ_CLASS, s, 1'b0, 0, 1'b0, i));
-      end
-      wait_commands(100000);
+    note("class maps of the other slices read back");
+    for (int s = 0; s < SLICES; s++) begin
+      if (s == picked)
+        continue;
+      for (int i = 0; i < COUNTERS; i++)
+        send(command_word(OP_READ_CLASS, s, 1'b0, 0, 1'b0, i));
     end
+    wait_commands(100000);
 
     // Export every counter, each record carrying its class
     note("every counter exported with its class");
@@ -2188,10 +2234,9 @@ module tb_cse;
     write_class(0, 1'b1, 77, 11);
     wait_commands();
     core_reset(1, command_word(OP_READ_STATUS));
-    note({"first snapshot after the one-edge reset, ", first_records()});
+    note("first snapshot after the one-edge reset, six records a slice");
     add_two_records();
-    if (SLICES < 8)
-      add_row_spill_records();
+    add_row_spill_records();
     wait_sources();
     take_snapshot();
     wait_export();
