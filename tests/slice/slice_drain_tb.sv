@@ -7,6 +7,8 @@ module slice_drain_tb;
   localparam int DRAIN_LOW_LIMIT = 3;
   localparam int STALL_CYCLES = 40;
   localparam int SNAPSHOT_CYCLE_LIMIT = 1200;
+  localparam int STAGING_ROWS = 64;
+  localparam int UPPER_COUNTERS = 160;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int PAYLOAD_BITS = 18 * 128;
 
@@ -82,6 +84,7 @@ module slice_drain_tb;
   logic [63:0] packet_threshold [16];
 
   typedef struct {
+    logic [15:0] snapshot;
     logic [7:0]  index;
     logic [3:0]  class_number;
     logic [63:0] bytes;
@@ -140,6 +143,7 @@ module slice_drain_tb;
   int unsigned records_received = 0;
   int unsigned frames_received = 0;
   int unsigned record_format = 0;
+  logic [15:0] frame_snapshot = '0;
   int unsigned low_run = 0;
   int unsigned longest_low_run = 0;
   logic [PAYLOAD_BITS-1:0] payload = '0;
@@ -178,6 +182,8 @@ module slice_drain_tb;
       if (expected.size() == 0)
         fail("record beyond the expected ones");
       want = expected.pop_front();
+      if (want.snapshot != frame_snapshot)
+        fail($sformatf("frame of snapshot %0d holds a record due in snapshot %0d", frame_snapshot, want.snapshot));
       index = 8'(take_bits(position, 8));
       if (record_format == 0) begin
         class_number = 4'(take_bits(position + 8, 8));
@@ -251,8 +257,9 @@ module slice_drain_tb;
           if (drain_data[127:120] != 8'hc5 || drain_data[115:112] != 4'd0 || drain_data[95:80] != 16'd0
               || drain_data[63:0] != 64'd0 || drain_data[79:77] != 3'd0 || drain_data[71:69] != 3'd0)
             fail($sformatf("bad descriptor %h", drain_data));
-          if (drain_data[111:96] != 16'(snapshot_number))
-            fail($sformatf("descriptor of snapshot %0d, expected %0d", drain_data[111:96], snapshot_number));
+          frame_snapshot = expected.size() != 0 ? expected[0].snapshot : 16'(snapshot_number);
+          if (drain_data[111:96] != frame_snapshot)
+            fail($sformatf("descriptor of snapshot %0d, expected %0d", drain_data[111:96], frame_snapshot));
           if (drain_last)
             fail("drain_last on a descriptor");
           record_format = drain_data[119:116];
@@ -359,16 +366,26 @@ module slice_drain_tb;
     end
   endtask
 
-  // Work out the records of a snapshot from the reference counters
-  task automatic snapshot(int ready);
+  function automatic int unsigned record_bytes(record_t entry);
+    if (record_format == 0)
+      return 18;
+    return 2 + length_of(entry.bytes) + length_of(entry.packets);
+  endfunction
+
+  // Work out the records of a snapshot from the reference counters, and the staging rows they fill
+  task automatic collect_records(output int unsigned rows);
     record_t entry;
     logic [63:0] delta_bytes;
     logic [63:0] delta_packets;
+    int unsigned records = 0;
+    int unsigned frame_bytes = 0;
 
+    rows = 0;
     for (int index = 0; index < 256; index++) begin
       delta_bytes = total_bytes[index] - exported_bytes[index];
       delta_packets = total_packets[index] - exported_packets[index];
       if (delta_bytes >= byte_threshold[class_of[index]] || delta_packets >= packet_threshold[class_of[index]]) begin
+        entry.snapshot = 16'(snapshot_number);
         entry.index = 8'(index);
         entry.class_number = class_of[index];
         entry.bytes = delta_bytes;
@@ -376,8 +393,39 @@ module slice_drain_tb;
         expected.push_back(entry);
         exported_bytes[index] = total_bytes[index];
         exported_packets[index] = total_packets[index];
+        frame_bytes += record_bytes(entry);
+        records++;
+        if (records % 16 == 0) begin
+          rows += (frame_bytes + 31) / 32;
+          frame_bytes = 0;
+        end
       end
     end
+    rows += (frame_bytes + 31) / 32;
+  endtask
+
+  task automatic start_snapshot();
+    done_seen = 1'b0;
+    first_valid_seen = 1'b0;
+    snapshot_open = 1'b1;
+    start_cycle = cycle;
+    snap_start = 1'b1;
+    step();
+    snap_start = 1'b0;
+  endtask
+
+  task automatic wait_done(int limit = SNAPSHOT_CYCLE_LIMIT);
+    while (!done_seen) begin
+      if (cycle - start_cycle > limit)
+        fail("no snap_done");
+      step();
+    end
+  endtask
+
+  task automatic snapshot(int ready);
+    int unsigned rows;
+
+    collect_records(rows);
     if (ready == READY_LOW)
       $display("snapshot %0d: %0d records due, drain_ready held low", snapshot_number, expected.size());
     else
@@ -387,19 +435,8 @@ module slice_drain_tb;
     step(2);
     records_received = 0;
     frames_received = 0;
-    done_seen = 1'b0;
-    first_valid_seen = 1'b0;
-    snapshot_open = 1'b1;
-    start_cycle = cycle;
-    snap_start = 1'b1;
-    step();
-    snap_start = 1'b0;
-
-    while (!done_seen) begin
-      if (cycle - start_cycle > SNAPSHOT_CYCLE_LIMIT)
-        fail("no snap_done");
-      step();
-    end
+    start_snapshot();
+    wait_done();
 
     // Keep the drain stopped, so every beat must be offered and held without drain_ready
     if (ready == READY_LOW) begin
@@ -411,6 +448,11 @@ module slice_drain_tb;
       ready_mode = READY_RANDOM;
     end
 
+    drain_all();
+  endtask
+
+  // Take every record due, then see that nothing follows
+  task automatic drain_all();
     while (expected.size() != 0 || in_frame) begin
       if (cycle - start_cycle > 4 * SNAPSHOT_CYCLE_LIMIT)
         fail($sformatf("drain stalled with %0d records due", expected.size()));
@@ -425,6 +467,59 @@ module slice_drain_tb;
     $display("snapshot %0d drained: %0d frames, %0d records, longest wait for drain_valid %0d cycles",
              snapshot_number, frames_received, records_received, longest_low_run);
     snapshot_number++;
+  endtask
+
+  // Send each counter of a range one update of three significant bytes and one packet byte
+  task automatic update_range(int first, int last);
+    for (int index = first; index <= last; index++)
+      update(index, 24'h01_0000 + 24'($urandom % 24'hff_0000), 8'(1 + $urandom % 255));
+  endtask
+
+  // Queue snapshots behind a stopped drain until their records need more rows than the staging holds
+  task automatic overfill_staging();
+    int unsigned rows;
+    int unsigned rows_due;
+
+    ready_mode = READY_LOW;
+    records_received = 0;
+    frames_received = 0;
+    update_range(0, 255);
+    step(8);
+    collect_records(rows_due);
+    $display("snapshot %0d: %0d records due in %0d staging rows, drain_ready held low", snapshot_number,
+             expected.size(), rows_due);
+    start_snapshot();
+
+    // Variable records of one update leave the staging short of full, so a second snapshot follows on the upper
+    // counters, updated while the first is scanned. The scan reaches them last, which keeps the wait for rows near
+    // the end of the scan.
+    if (rows_due < STAGING_ROWS) begin
+      fork
+        wait_done();
+        update_range(256 - UPPER_COUNTERS, 255);
+      join
+      snapshot_number++;
+      step(8);
+      collect_records(rows);
+      rows_due += rows;
+      $display("snapshot %0d: %0d records due in %0d staging rows, drain_ready held low", snapshot_number,
+               expected.size(), rows_due);
+      start_snapshot();
+    end
+    if (rows_due <= STAGING_ROWS)
+      fail($sformatf("only %0d staging rows due, the case needs more than %0d", rows_due, STAGING_ROWS));
+
+    // Hold the drain for longer than a free scan takes, so the scan must wait for rows
+    step(SNAPSHOT_CYCLE_LIMIT);
+    if (done_seen)
+      fail($sformatf("snap_done with drain_ready low and %0d staging rows due", rows_due));
+    if (!drain_valid)
+      fail("drain_valid low with the staging full");
+    $display("drain released at cycle %0d", cycle);
+    ready_mode = READY_RANDOM;
+
+    wait_done(2 * SNAPSHOT_CYCLE_LIMIT);
+    drain_all();
   endtask
 
   initial begin
@@ -482,6 +577,12 @@ module slice_drain_tb;
 
     if (done_count != 2)
       fail($sformatf("%0d snap_done pulses for 2 snapshots", done_count));
+
+    // Fill the staging while the drain is stopped
+    step(8);
+    overfill_staging();
+    if (done_count != snapshot_number)
+      fail($sformatf("%0d snap_done pulses for %0d snapshots", done_count, snapshot_number));
     $display("BENCH PASS");
     $finish;
   end
