@@ -145,3 +145,65 @@ did not read back:
 
 Both were shown by hand on copies of the RTL with the mutant in the named slice alone. Every eight-slice run's log is
 byte-identical with and without the new cases.
+
+After the staging repair
+------------------------
+
+The staging repair (runs/staging.rst) changed the RTL, so every configuration drew new mutants. Runs of the
+sign-off's ``lock``, ``design``, ``bench`` and ``mutants`` checks on commit 81368d4 gave the first column, and the
+same runs with the new tests the second:
+
+======================== ======================== ======================== ====================================
+Configuration            Before the new tests     With them                Survivors left
+======================== ======================== ======================== ====================================
+``cse_slice-base``       27 of 30, 20 of 20       27 of 30, 20 of 20       ``unscanned_now[61]``, the staging
+                                                                           RAM's enable stuck at 1 and during
+                                                                           reset
+``cse_slice-varlen``     25 of 30, 20 of 20       26 of 30, 20 of 20       the same three, and the descriptor's
+                                                                           beat count bit 4 stuck at 0
+``cse_top-base``         27 of 30, 18 of 20       28 of 30, 18 of 20       see below
+``cse_top-varlen``       26 of 30, 17 of 20       28 of 30, 18 of 20       see below
+``cse_top4-base``        25 of 30, 19 of 20       25 of 30, 19 of 20       see below
+``cse_top4-varlen``      24 of 30, 19 of 20       25 of 30, 19 of 20       see below
+======================== ======================== ======================== ====================================
+
+The 1.2 GHz configurations draw as the 1.125 GHz ones of their level and revision. New tests:
+
+- A done status let out before a slice finished its scan (the transmitter's ``snap_done`` of slice 6 stuck at 1 in
+  ``cse_top-varlen``, a slice's ``snap_done`` stuck at 1, slice 3's in ``cse_top4-varlen``). With a descriptor a row,
+  256 short variable records fit in a slice's 64 rows, so the back-pressure step that loads one slice at a time no
+  longer makes that slice wait. A new last step loads every counter for 8- and 9-byte variable records (80 rows a
+  slice), stops the stream, and lets one slice at a time pass every counter. The loaded slice must still be scanning
+  when every other slice has taken its 256 slots. A copy of the RTL with the mutant fails::
+
+    BENCH FAIL at 53835.445 ns: done status after 212 scan slots of slice 6, expected 256
+
+- ``delta_bytes[27]`` stuck at 1 (``cse_top-base``) and staging's ``row_ready`` reset to 1 (``cse_top-varlen``) are
+  caught by the four-slice cases above, which now run at eight slices too, with the read-back of every slice's class
+  map.
+- The staging room counter reset to 72 instead of 64 (``cse_slice-varlen``) now overruns the 64 rows, since the rows
+  alone stop the scan. The slice's extra bench, tests/slice/slice_drain_tb.sv, loads enough records for 77 rows with
+  ``drain_ready`` held low and fails on the mutant::
+
+    BENCH FAIL at cycle 5220: record 5/8263612/49, expected 5/967577/187
+
+Survivors that cannot be seen at the ports, beside those named earlier:
+
+- The descriptor's beat count bit 4 stuck at 0 (``cse_slice-varlen``) shortens a variable frame of 16 beats or more,
+  which needs more than 240 bytes of records in one frame. A byte field takes at most 8 bytes, so such a frame needs a
+  packet delta of 2\ :sup:`40` or a byte delta of 2\ :sup:`56`, about 4.3e9 updates of one counter. No short run
+  reaches it.
+- The eight-slice tops keep the unused first address of a busy WRITE_THRESHOLD (bit 5 set where no access is made),
+  ``snapshot_active`` stuck at 1 in the zone gate (power only), ``fetch_pending`` inverted at the fetch request, and
+  the enable of descriptor entry 24 held on while the write pointer stands on it: the entry then takes the values of
+  every cycle until the frame closes, and holds those of the closing cycle, as it does without the mutant.
+- The four-slice tops keep five survivors, none of which a port can see: ``fetch_pending`` inverted at its register,
+  the unused first address of a busy WRITE_THRESHOLD, the broadcast's copy of slice 3's ``sweep_busy`` stuck at 0
+  (every slice sweeps in the same cycles after the same reset), the shadow bank's address bit 1 inverted (a
+  single-port macro whose reads and writes are permuted alike), and ``packer_busy`` stuck at 0 in the zone gate's
+  term. Their score stays at 25 of 30 against the bar of 26, in both revisions, and signoff/pending lists the miss.
+  The mutant check could not try any survivor for equivalence, because its prover cannot read the macros' models
+  (``$mem_v2``).
+
+The locked design bench of the slice catches 25 of the varlen slice's 30 alone, and a release counts it alone, so the
+varlen slices of both grades miss the mutant bar under ``--release``. The base slices' design bench catches 27.
