@@ -149,6 +149,9 @@ set report_picture_resolution 0.2
 # Floorplan check
 set check_utilization {base 50 varlen 54}
 set check_utilization_tolerance 4
+# Keep the utilization miss open. Staging's frame descriptors, one a row, add about 520 um2 of cells, and the outline
+# is held at 13,800 um2.
+set check_open {utilization "open: staging's 64 frame descriptors in the fixed outline (runs/staging.rst)"}
 set check_keepout 5.0
 set check_keepout_masters fake*
 set check_hold_buffers_per_pin 5

@@ -119,8 +119,8 @@ $(call run_dir,$(1))/reports/check_floorplan.txt: $(call run_dir,$(1))/place.odb
     $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1)) $(SDC_$(1))
 	@echo "$(1)$(GRADE_TAG)-$(REVISION): checking floorplan and scan"
 	@$(call stage_env,$(1)) DATABASE=$(call run_dir,$(1))/place.odb $$(call pnr_run,scripts/check_floorplan.tcl,$$@.log) \
-	  > /dev/null 2>&1 || { grep -E '^(PASS|FAIL)|passed|rror' $$@.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $$@.log | tee $$@
+	  > /dev/null 2>&1 || { grep -E '^(PASS|FAIL|OPEN)|passed|rror' $$@.log; exit 1; }
+	@grep -E '^(PASS|FAIL|OPEN)' $$@.log | tee $$@
 
 runs/$(1)$(GRADE_TAG)-$(REVISION).%.png: $(call run_dir,$(1))/%.odb flow/picture.tcl $(BASE_CFG_$(1)) flow/$(1).cfg.tcl $(GRADE_CFG_$(1))
 	@echo "$(1)$(GRADE_TAG)-$(REVISION): drawing $$@"
@@ -275,10 +275,20 @@ final-pictures: runs/cse_slice$(GRADE_TAG)-$(REVISION).final.png runs/cse_top$(G
 check-floorplan-bad: $(call run_dir,cse_slice)/bad.odb
 	@echo "cse_slice-$(REVISION): checking a damaged floorplan, which must fail"
 	@if $(call stage_env,cse_slice) DATABASE=$< $(call pnr_run,scripts/check_floorplan.tcl,$<.log) > /dev/null 2>&1; then \
-	  grep -E '^(PASS|FAIL)' $<.log; echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; \
+	  grep -E '^(PASS|FAIL|OPEN)' $<.log; echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; \
 	else \
 	  grep -E '^FAIL' $<.log; echo "check-floorplan-bad: the check failed as it must"; \
 	fi
+	@echo "cse_slice-$(REVISION): checking the placed slice with a passing item listed open, which must fail"
+	@log=$(call run_dir,cse_slice)/open_bad.log; \
+	  if $(call stage_env,cse_slice) DATABASE=$(call run_dir,cse_slice)/place.odb \
+	    CHECK_OPEN='{pin sides} {listed open to test the check}' $(call pnr_run,scripts/check_floorplan.tcl,$$log) \
+	    > /dev/null 2>&1; then \
+	    grep -E '^(PASS|FAIL|OPEN)' $$log; echo "check-floorplan-bad: a passing item listed open passed"; exit 1; fi; \
+	  grep -E '^FAIL' $$log; \
+	  [ "$$(grep -c '^FAIL' $$log)" -eq 1 ] && grep -q '^FAIL pin sides:.*listed open' $$log || \
+	    { echo "check-floorplan-bad: the check did not fail on the listed item alone"; exit 1; }; \
+	  echo "check-floorplan-bad: the listed item that passes failed as it must"
 
 # Move the four-slice top's slices to an origin of 8.64 um and one west pin a track north
 $(call run_dir,cse_top4)/bad.odb: $(call run_dir,cse_top4)/place.odb tests/cases/floorplan_bad_top4.tcl

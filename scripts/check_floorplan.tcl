@@ -10,14 +10,30 @@ read_sdc [sdc_file]
 puts "checking $database against flow/$level.cfg.tcl"
 
 # Count and print each item
+# An item that the level's check_open lists is printed OPEN with its reason when it misses, and fails when it
+# passes, so that a listed miss can neither hide another nor outlive its cause.
 set passed 0
 set failed 0
+set open 0
+if {![info exists check_open]} {
+  set check_open {}
+}
+if {[info exists ::env(CHECK_OPEN)]} {
+  set check_open [dict merge $check_open $::env(CHECK_OPEN)]
+}
 
 proc result {ok item detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open check_open
+  set listed [dict exists $check_open $item]
+  if {$ok && !$listed} {
     incr passed
     puts "PASS $item: $detail"
+  } elseif {$ok} {
+    incr failed
+    puts "FAIL $item: $detail, but it is listed open"
+  } elseif {$listed} {
+    incr open
+    puts "OPEN $item: $detail; [dict get $check_open $item]"
   } else {
     incr failed
     puts "FAIL $item: $detail"
@@ -493,7 +509,7 @@ result [expr {[llength $high] == 0}] "pin and grid layers" \
   "[llength $high] shapes above $check_top_layer[expr {[llength $high] ? ", first: [lindex $high 0]" : ""}]"
 
 # Print the verdict
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open open"
 if {$failed > 0} {
   exit 1
 }
