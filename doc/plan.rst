@@ -280,6 +280,11 @@ Die width with 1.08 um margins                   156.816 um
 The die width is a whole number of 0.432 um steps, so that the slices sit on the top's tracks. The first outline of
 142 x 88 um fitted 8 classes and would hold ``varlen`` at 16 classes at 64.7%.
 
+Staging's descriptor store of one entry a row adds about 520 um2 of standard cells, so in this outline the placed
+slice stands at 60.7% in ``base`` and 63.8% in ``varlen`` (commit e6a8e57). That misses the 50% and 54% targets, and
+the floorplan check keeps the item open (``check_open`` in flow/cse_slice.cfg.tcl). The outline is held, because
+its area is a sign-off limit of 13,800 um2 and the top's floorplans, pins and the four-slice outline rest on it.
+
 Both revisions place their pins from the pin files ``views/cse_slice.pins`` and ``views/cse_top.pins``. The pin
 placer's result depends on the netlist, and ``varlen`` placed 258 of its 266 slice pins elsewhere than ``base`` when
 each derived its own. The files were written from the ``base`` layout signed off at commit c44b704, and ``make
