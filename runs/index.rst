@@ -237,6 +237,29 @@ Both grades, release 1.3,         sign-off     as 1.1,    0         as 1.1,   no
 8fbbf52: released configurations               1.2                  1.2                                 1.2
 PASS under --release, views
 equal to their releases' sums
+cse_top_1200-base and -varlen,    sign-off     +1.3       0         +8.1      none       0            \-        `staging.rst`_
+first sign-off of 8a481a1                      +6.2                 +8.0
+(slack failed: min_period)
+cse_slice_1200-base, 8e215af:     sign-off     +42.3      0         +11.1     none       0            4,837     `staging.rst`_
+PASS
+cse_top_1200-base, 8e215af:       sign-off     +19.2      0         +5.7      none       0            \-        `staging.rst`_
+PASS
+cse_slice_1200-varlen, 8e215af:   sign-off     +39.0      0         +7.2      none       0            5,084     `staging.rst`_
+PASS
+cse_top_1200-varlen, 8e215af:     sign-off     +7.4       0         +6.5      none       0            \-        `staging.rst`_
+PASS
+cse_slice-base, 8e215af:          sign-off     +24.0      0         +10.1     none       0            4,864     `staging.rst`_
+PASS
+cse_top-base, 8e215af:            sign-off     +20.2      0         +6.1      none       0            \-        `staging.rst`_
+PASS
+cse_slice-varlen, 8e215af:        sign-off     +24.8      0         +10.3     none       0            5,051     `staging.rst`_
+PASS
+cse_top-varlen, 8e215af:          sign-off     +21.9      0         +5.5      none       0            \-        `staging.rst`_
+PASS
+cse_top4-base, 8e215af:           sign-off     +53.6      0         +7.7      none       0            \-        `staging.rst`_
+OPEN (mutants 25 of 30)
+cse_top4-varlen, 8e215af:         sign-off     +34.4      0         +8.8      none       0            \-        `staging.rst`_
+OPEN (mutants 25 of 30)
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -259,5 +282,6 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _release-1.2.rst: release-1.2.rst
 .. _derivative.rst: derivative.rst
 .. _release-1.3.rst: release-1.3.rst
+.. _staging.rst: staging.rst
 
 The mutant runs and the tests they led to are recorded in mutants.rst.
