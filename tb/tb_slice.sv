@@ -15,8 +15,10 @@ module tb_slice;
   localparam int SLOT_CYCLES = 4;
   localparam int READ_LATENCY = 2;
   localparam int DRAIN_LOW_LIMIT = 3;
-  localparam int STAGING_RECORDS = 112;
-  localparam int STAGING_FRAMES = 7;
+  localparam int STAGING_ROWS = 64;
+  localparam int ROW_BYTES = 32;
+  localparam int IN_FLIGHT_ROWS = 4;
+  localparam int SLOTS_FROM_EMPTY = 113;
   localparam int SNAPSHOT_CYCLE_LIMIT = 1040;
   localparam int FIRST_SNAPSHOT_CYCLE = 3;
 
@@ -340,36 +342,60 @@ module tb_slice;
     snapshot_number++;
   endfunction
 
-  // Count what staging holds or has in flight, taking a frame as held until its last beat
-  function automatic int records_held();
-    int count;
-    count = 0;
-    foreach (due_frames[i])
-      count += due_frames[i].records.size();
-    return count - (snapshot_records - committed);
+  // Take the record format from the first descriptor, or from one waiting on the drain port
+  // Before either is seen, fixed records give the most rows, so a wait is judged leniently.
+  function automatic int format_now();
+    if (run_format >= 0)
+      return run_format;
+    if (drain_valid === 1'b1 && !in_frame && drain_data[119:116] <= FORMAT_VARIABLE)
+      return int'(drain_data[119:116]);
+    return FORMAT_FIXED;
   endfunction
 
-  function automatic int frames_held();
+  // Count the rows of the first records of a frame, which starts on a new row
+  function automatic int frame_rows(cse_frame frame, int records, int format);
+    byte_string data;
+    for (int i = 0; i < records && i < frame.records.size(); i++)
+      frame.records[i].pack(format, data);
+    return (data.size() + ROW_BYTES - 1) / ROW_BYTES;
+  endfunction
+
+  // Count the rows that staging holds or has committed, taking a frame as held until its last beat
+  function automatic int rows_held();
     int count;
+    int left;
+    int format;
+    int records;
+    format = format_now();
     count = 0;
-    foreach (due_frames[i])
-      if (due_ordinal[i] < snapshot_number - 1 || !busy || due_frames[i].records[0].index < slots)
-        count++;
+    left = committed;
+    foreach (due_frames[i]) begin
+      if (due_ordinal[i] < snapshot_number - 1 || !busy) begin
+        count += frame_rows(due_frames[i], due_frames[i].records.size(), format);
+      end else if (left > 0) begin
+        records = (left < due_frames[i].records.size()) ? left : due_frames[i].records.size();
+        count += frame_rows(due_frames[i], records, format);
+        left -= records;
+      end
+    end
     return count;
   endfunction
 
-  // The scan may wait only once staging holds seven frames or 112 records
+  // Check that the scan waits only for staging rows
+  // A slot needs a free row for every counter in flight and the new one. At most two counters are in flight when a
+  // slot is due, and one row more covers a cycle's doubt.
   function automatic void scan_waited();
     if (wait_checked)
       return;
     wait_checked = 1'b1;
-    if (records_held() < STAGING_RECORDS && frames_held() < STAGING_FRAMES)
-      fail($sformatf("scan waits after %0d slots with %0d records in %0d frames staged or in flight", slots,
-                     records_held(), frames_held()));
+    if (rows_held() + IN_FLIGHT_ROWS <= STAGING_ROWS)
+      fail($sformatf("scan waits after %0d slots with %0d of %0d staging rows held or committed", slots, rows_held(),
+                     STAGING_ROWS));
     if (staging_empty_at_start && !drained_since_start) begin
-      if (committed < STAGING_RECORDS)
-        fail($sformatf("scan waits after %0d slots with %0d records, staging empty at the start", slots, committed));
-      note($sformatf("scan waits after %0d slots, %0d records staged and the drain stopped", slots, committed));
+      if (slots < SLOTS_FROM_EMPTY)
+        fail($sformatf("scan waits after %0d slots, staging empty at the start", slots));
+      note($sformatf("scan waits after %0d slots, %0d records and %0d rows staged and the drain stopped", slots,
+                     committed, rows_held()));
     end
   endfunction
 
@@ -1456,6 +1482,28 @@ module tb_slice;
     note($sformatf("%0d slots taken with the drain stopped", slots));
     if (!valid_seen)
       fail("drain_valid low with staging full");
+    drain_mode = READY_RANDOM;
+    drain_percent = 50;
+    wait_done(60000);
+    wait_drained(60000);
+
+    // Overfill staging with long records, drain stopped
+    // Two updates of 0xFFFFFF bytes and 0xFF packets give a counter an 8-byte variable record, and 257 give the first
+    // counter of each sixteen a 9-byte one, so the 256 records take at least 80 rows in the variable format and 144 in
+    // the fixed one. The scan must wait for rows, and every record must come out whole.
+    note("long records in every counter, drain stopped until the scan waits");
+    source.mode = SOURCE_IDLE;
+    stop_updates();
+    for (int i = 0; i < COUNTERS; i++)
+      repeat ((i % 16 == 0) ? 257 : 2)
+        source.add(8'(i), 24'hFF_FFFF, 8'hFF);
+    wait_updates();
+    drain_mode = READY_LOW;
+    start_snapshot();
+    wait_cycles(1600);
+    note($sformatf("%0d slots taken with the drain stopped", slots));
+    if (slots >= COUNTERS)
+      fail("256 long records fitted in staging with the drain stopped");
     drain_mode = READY_RANDOM;
     drain_percent = 50;
     wait_done(60000);
