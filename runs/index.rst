@@ -260,6 +260,11 @@ cse_top4-base, 8e215af:           sign-off     +53.6      0         +7.7      no
 OPEN (mutants 25 of 30)
 cse_top4-varlen, 8e215af:         sign-off     +34.4      0         +8.8      none       0            \-        `staging.rst`_
 OPEN (mutants 25 of 30)
+Every slice configuration,        function     not run    \-        not run   not run    not run      \-        `mutants.rst`_
+4c93b60 on 8e215af's layouts,
+rows-rule design bench: lock,
+design, bench, gatesim,
+coverage and mutants PASS
 ================================= ============ ========== ========= ========= ========== ============ ========= ========================
 
 Placement hold figures are before the clock tree and its hold repair. Sign-off rows give setup at SS and hold at FF
@@ -273,6 +278,7 @@ as the sign-off command measured them on the extracted layout, and DRC as its de
 .. _closure.rst: closure.rst
 .. _top-route-rc.rst: top-route-rc.rst
 .. _idle-power.rst: idle-power.rst
+.. _mutants.rst: mutants.rst
 .. _recovery.rst: recovery.rst
 .. _release-1.0.rst: release-1.0.rst
 .. _spare-cells.rst: spare-cells.rst

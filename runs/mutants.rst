@@ -205,5 +205,48 @@ Survivors that cannot be seen at the ports, beside those named earlier:
   The mutant check could not try any survivor for equivalence, because its prover cannot read the macros' models
   (``$mem_v2``).
 
-The locked design bench of the slice catches 25 of the varlen slice's 30 alone, and a release counts it alone, so the
-varlen slices of both grades miss the mutant bar under ``--release``. The base slices' design bench catches 27.
+At commit 81368d4 the locked design bench of the slice caught 25 of the varlen slice's 30 alone, and a release counts
+it alone, so the varlen slices of both grades would have missed the mutant bar under ``--release``. The base slices'
+design bench caught 27. The next section gives the figures of the bench that replaced it.
+
+The rows rule in the slice's design bench
+-----------------------------------------
+
+The slice's design bench, tb/tb_slice.sv, is a locked file. At commit 4c93b60 it was replaced by the locked copy
+whose staging checks follow the rows rule of the interface's Snapshots section:
+
+- A scan may wait only when the rows that earlier frames and the records already committed take (each frame from a
+  new row, ceil(b / 256) rows for b bits of records), plus 4 rows for counters in flight, come to more than 64. A
+  frame counts as held until its last beat. The check it replaces let a scan wait once staging held seven frames or
+  112 records, which the old staging passed.
+- From an empty staging with the drain stopped, the scan takes at least 113 slots before it waits.
+- The ``drain`` run gains a step: every counter gets two updates of 0xFFFFFF bytes and 0xFF packets, and the first
+  counter of each sixteen 257, so the 256 records take at least 80 rows in ``varlen`` and 144 in ``base``. The drain
+  is held low for 1,600 cycles, the scan must have waited, and every record is checked as it leaves.
+
+The sign-off's ``lock``, ``design``, ``bench``, ``gatesim``, ``coverage`` and ``mutants`` checks were run on commit
+4c93b60 for every slice configuration (``signoff run signoff/cse_slice.toml -D revision=REV -j 3 --only
+lock,design,bench,gatesim,coverage,mutants``, and ``signoff/cse_slice_1200.toml`` for the 1.2 GHz grade), on the
+layouts of commit 8e215af, whose RTL, constraints and flow are those of 4c93b60. Every check passed:
+
+========================== ============ ============ ==================== ============ =====================
+Configuration              All modules  Control      All modules, design  Lines,       Gate-level runs
+                                        logic        bench alone          branches
+========================== ============ ============ ==================== ============ =====================
+``cse_slice-base``         27 of 30     20 of 20     27 of 30 (90.0%)     100%, 100%   22 of 22
+``cse_slice-varlen``       26 of 30     20 of 20     26 of 30 (86.7%)     100%, 100%   22 of 22
+``cse_slice_1200-base``    27 of 30     20 of 20     27 of 30 (90.0%)     100%, 100%   22 of 22
+``cse_slice_1200-varlen``  26 of 30     20 of 20     26 of 30 (86.7%)     100%, 100%   22 of 22
+========================== ============ ============ ==================== ============ =====================
+
+The design bench's column is the figure that the mutant check notes for the design's own bench. A run of
+``cse_slice-varlen`` with the extra bench taken out of a scratch copy of the configuration gave the same 26 of 30
+(``lock``, ``design``, ``bench`` and ``mutants`` only). The staging room counter reset to 72 instead of 64 is now
+caught by the design bench's ``drain`` run, where before only the slice's extra bench caught it. The survivors are
+those of the previous section: ``unscanned_now[61]`` stuck at 1, the staging RAM's enable stuck at 1 and during reset,
+and in ``varlen`` the descriptor's beat count bit 4 stuck at 0. The bench's figures (``bench_snapshot_cycles`` of
+1,031, the load windows and the accept rates) equal those that runs/signoff.csv holds for each configuration.
+
+With 26 of 30 by the design bench alone, the slices of both grades and revisions now meet the mutant bar that a
+release counts. The four-slice tops keep 25 of 30 against 26 on their own bench, so they still miss it. No run used
+``--release``, which runs every check and was not run on this commit.

@@ -45,9 +45,11 @@ Every other step's output was unchanged by the new cases. The old staging fails 
   BENCH FAIL at 58643.077 ns: snapshot took 14470 cycles with staging room to spare, over 1040
   BENCH FAIL at 64889.269 ns: no done status after 5000 cycles
 
-The slice's own design bench (tb/tb_slice.sv) is a locked file. Its stopped-scan check still accepts a wait once
-seven frames are held, which is looser than the rows rule, so it passes the new staging but would not catch the old
-fault.
+The slice's own design bench (tb/tb_slice.sv) is a locked file. At commit 8e215af its stopped-scan check still
+accepted a wait once seven frames were held, which is looser than the rows rule, so it passed the new staging but
+would not catch the old fault. Commit 4c93b60 takes the locked copy whose checks follow the rows rule and whose
+``drain`` run overfills staging with long records; every slice configuration passes it (runs/mutants.rst, section
+"The rows rule in the slice's design bench").
 
 Cost
 ----
